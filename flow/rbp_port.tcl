@@ -83,6 +83,10 @@ set hold_margin 12
 # global route
 # Over the SRAMs M6 is the only horizontal layer and carries no pins, so it keeps more of its tracks.
 set layer_adjustments {{M2-M5 0.25} {M6 0.10}}
+# The block's router reaches the M5 pins by vias from M6, so M6 is kept clear along the pin
+# edges, on the north edge deeper than the abstract's bloat. The south edge stops short of
+# the supply strap at 0.43 um.
+set pin_edge_clearance {M6 north 1.0 M6 south 0.4}
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -21,6 +21,8 @@ set pin_depth 0.4
 set west_pin_layers {{M4 2} {M6 2}}
 set west_pins {cfg_in_* cfg_out_* jtag_* rst_n scan_en test_mode}
 set clock_pin_layer M6
+# the M6 width table allows 0.032, then 0.16 um
+set clock_pin_width 0.16
 
 # scan chains of port P leave over its data edge
 set scan_bits_per_port 8
@@ -80,8 +82,13 @@ set hold_margin 10
 set layer_adjustments {{M2-M7 0.25}}
 # Layers over the partitions closed to the block's wires, and the strip left open along the
 # partition edge in um, which is deeper than the pins on M3 and M5. The other layers are closed
-# a track beyond the edge, since the partition's abstract reaches past its outline.
+# a track beyond the edge, since the partition's abstract reaches past its outline. The router
+# reaches the M5 pins by vias from M6 and ignores this strip there, so the partition keeps its
+# own M6 wires clear along its pin edges.
 set partition_route_margins {M1 -0.1 M2 -0.1 M3 0.5 M4 -0.1 M5 0.5 M6 0.5}
 
 # finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# views
+set abstract_bloat_factor 10

@@ -391,9 +391,16 @@ if {$level eq "partition"} {
   set spine_middle [expr {$height / 2}]
   place_edge_pins $names west [expr {$spine_middle - $part_height / 2}] [expr {$spine_middle + $part_height / 2}] $west_pin_layers
 
-  # Put the clock pin on the west edge in the south margin
-  set layer_width [ord::dbu_to_microns [[$tech findLayer $clock_pin_layer] getWidth]]
-  place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$pin_depth / 2}] [expr {$edge_margin / 2}]] -pin_size [list $pin_depth [expr {4 * $layer_width}]]
+  # Put the clock pin on the west edge in the south margin, centred on a track and as wide
+  # as the layer's width table allows next above the minimum
+  set track_y 0
+  foreach track [[$block findTrackGrid [$tech findLayer $clock_pin_layer]] getGridY] {
+    set position [ord::dbu_to_microns $track]
+    if {abs($position - $edge_margin / 2) < abs($track_y - $edge_margin / 2)} {
+      set track_y $position
+    }
+  }
+  place_pin -pin_name clk -layer $clock_pin_layer -location [list [expr {$pin_depth / 2}] $track_y] -pin_size [list $pin_depth $clock_pin_width]
 }
 
 # Keep rows off the macros and insert taps

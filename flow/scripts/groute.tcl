@@ -25,6 +25,17 @@ if {$level eq "block"} {
   }
 }
 
+# Keep the partition's own wires off a strip along its pin edges, where the block's router
+# lands its vias onto the pins
+if {$level eq "partition"} {
+  set die [$block getDieArea]
+  foreach {layer edge depth} $pin_edge_clearance {
+    set depth [ord::microns_to_dbu $depth]
+    set low [expr {$edge eq "south" ? [$die yMin] : [$die yMax] - $depth}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] $low [$die xMax] [expr {$low + $depth}]
+  }
+}
+
 # Route on gcells, and stop on any overflow
 file mkdir $::env(REPORT_DIR)
 set congestion [file join $::env(REPORT_DIR) [file tail $::env(STAGE_OUTPUT)]_congestion.rpt]

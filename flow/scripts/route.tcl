@@ -9,6 +9,15 @@ file mkdir $::env(REPORT_DIR)
 set violations [file join $::env(REPORT_DIR) [file tail $::env(STAGE_OUTPUT)]_drc.rpt]
 detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer [lindex $routing_layers 1] -verbose 1
 
+# Remove the partition's pin-edge strips, which only steer its own router
+if {$level eq "partition"} {
+  foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] ne "NULL"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+}
+
 # Check antennas on the routed wires
 check_antennas
 
