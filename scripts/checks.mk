@@ -32,7 +32,7 @@ define expect_fail
 	fi
 endef
 
-.PHONY: checks check-cases check-xreset check-xreset-broken check-vt check-vt-cases check-scan check-scan-cases
+.PHONY: checks check-cases check-xreset check-xreset-broken check-vt check-vt-cases check-scan check-scan-cases check-scan-final
 
 checks: check-xreset check-vt check-scan
 
@@ -75,8 +75,34 @@ check-scan: $(SCAN_NETLIST)
 	@SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist "$(SCAN_NETLIST)" \
 	  -macros "$(SCAN_MACROS)" -top $(SCAN_TOP) -chains $(SCAN_CHAINS) -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_shift
 
+# Shift through every chain of both final netlists: the partition's 8, and the block's 68,
+# which are the partitions' 64 through the top and the top's own 4. The netlist text holds the
+# partition once for its eight copies, so the top's chain length is bounded by hand.
+check-scan-final:
+	@SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist build/rbp_port/final.v \
+	  -macros "$(SCAN_MACROS)" -top rbp_port -chains 8 -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_final_port
+	@SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist "build/rbp_top/final.v build/rbp_port/final.v" \
+	  -macros "$(SCAN_MACROS)" -top rbp_top -chains 68 -max_length 1600 -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_final_top
+
 check-scan-cases:
 	@SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist tests/cases/scan_tiny.v \
 	  -top scan_tiny -chains 3 -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_tiny
 	$(call expect_fail,SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist tests/cases/scan_tiny_broken.v \
 	  -top scan_tiny_broken -chains 3 -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_tiny_broken,the scan shift with a broken chain)
+
+# Power sources of the top's IR analysis, from the bump map that its power grid stage writes
+BUMP_SOURCES := $(PYTHON_EXE) scripts/bump_sources.py --bumps build/rbp_top/bumps.csv --def build/rbp_top/3_pdn.def --config signoff/rbp_top.toml
+
+.PHONY: bump-sources check-bump-sources check-bump-sources-cases
+
+# Rewrite the sources in the top's sign-off configuration
+bump-sources: build/rbp_top/3_pdn.odb
+	@$(BUMP_SOURCES)
+
+# Fail where the configuration no longer matches the bump map
+check-bump-sources: build/rbp_top/3_pdn.odb
+	@$(BUMP_SOURCES) --check
+
+check-bump-sources-cases: build/rbp_top/3_pdn.odb
+	$(call expect_fail,$(PYTHON_EXE) scripts/bump_sources.py --bumps tests/cases/bumps_unparsed.csv --def build/rbp_top/3_pdn.def --config signoff/rbp_top.toml --check,the bump sources from a map with an unparsed line)
+	$(call expect_fail,$(PYTHON_EXE) scripts/bump_sources.py --bumps tests/cases/bumps_moved.csv --def build/rbp_top/3_pdn.def --config signoff/rbp_top.toml --check,the bump sources against a moved bump)
