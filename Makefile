@@ -22,6 +22,7 @@ EQ_PLACED := build/rbp_port/4_stitch
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include scripts/bist_tap.mk
 include flow/doc_pictures.mk
 include scripts/flat_timing.mk
 
@@ -107,14 +108,19 @@ signoff-top: top-gds | signoff-port
 	@$(SIGNOFF) run signoff/rbp_top.toml -j $(SIGNOFF_JOBS)
 
 signoff-checks: port-gds top-gds | signoff-top
-	@$(MAKE) --no-print-directory checks VT_DESIGNS="build/rbp_port/final.def build/rbp_top/final.def" SCAN_DEF=build/rbp_port/final.def
+	@$(MAKE) --no-print-directory check-xreset
+	@$(MAKE) --no-print-directory check-vt VT_DESIGNS="build/rbp_port/final.def build/rbp_top/final.def"
+	@$(MAKE) --no-print-directory check-scan-final check-bist-tap check-bump-sources
+	@$(MAKE) --no-print-directory check-bist-tap-cases check-bump-sources-cases
 	@$(MAKE) --no-print-directory flat-timing
 
 # Hand-off views
 VIEWS := build/views
 
-views: port-gds port-views top-gds
+views: port-gds port-views top-gds top-views
 	@mkdir -p $(VIEWS)
+	@cp build/rbp_top/rbp_top.lef build/rbp_top/rbp_top_ss.lib build/rbp_top/rbp_top_tt.lib build/rbp_top/rbp_top_ff.lib $(VIEWS)/
+	@cp build/rbp_top/bumps.csv $(VIEWS)/rbp_top_bumps.csv
 	@cp build/rbp_top/final.gds $(VIEWS)/rbp_top.gds
 	@cp build/rbp_top/final.v $(VIEWS)/rbp_top.v
 	@cp build/rbp_top/final.spef $(VIEWS)/rbp_top.spef

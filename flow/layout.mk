@@ -188,6 +188,26 @@ $(TOP_CORNER_STAGES): $(PORT_BUILD)/rbp_port_ff.lib
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(PORT_BUILD)/final.gds flow/scripts/merge_gds.py
 	$(call merge_gds,rbp_top,$(SRAM_LEFS) $(PORT_BUILD)/rbp_port.lef,$(CELL_GDS) $(PORT_BUILD)/final.gds)
 
+# Write the block's own abstract and one timing view per corner, each in a session of its own,
+# on the partitions' views of the same corner
+$(TOP_BUILD)/rbp_top.lef: $(TOP_BUILD)/final.odb flow/scripts/abstract.tcl
+	$(call layout_stage,rbp_top,$<,abstract)
+
+$(TOP_BUILD)/rbp_top_ss.lib: $(TOP_BUILD)/rbp_top.lef
+
+$(TOP_BUILD)/rbp_top_tt.lib: $(TOP_BUILD)/final.odb flow/scripts/abstract.tcl $(PORT_BUILD)/rbp_port_tt.lib
+	$(call layout_stage,rbp_top,$<,abstract)
+
+$(TOP_BUILD)/rbp_top_ff.lib: $(TOP_BUILD)/final.odb flow/scripts/abstract.tcl $(PORT_BUILD)/rbp_port_ff.lib
+	$(call layout_stage,rbp_top,$<,abstract)
+
+$(TOP_BUILD)/rbp_top.lef $(TOP_BUILD)/rbp_top_tt.lib $(TOP_BUILD)/rbp_top_ff.lib: private export CLOCK_TREE_BUILT = 1
+$(TOP_BUILD)/rbp_top.lef: private export VIEW_CORNER = ss
+$(TOP_BUILD)/rbp_top_tt.lib: private export VIEW_CORNER = tt
+$(TOP_BUILD)/rbp_top_tt.lib: private export TIMING_LIBS = $(subst _SS_,_TT_,$(CELL_LIBS)) $(SRAM_LIBS) $(PORT_BUILD)/rbp_port_tt.lib
+$(TOP_BUILD)/rbp_top_ff.lib: private export VIEW_CORNER = ff
+$(TOP_BUILD)/rbp_top_ff.lib: private export TIMING_LIBS = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PORT_BUILD)/rbp_port_ff.lib
+
 $(TOP_BUILD)/rbp_top_routed.png: $(TOP_BUILD)/final.odb flow/scripts/picture.tcl
 	@echo "layout: rbp_top routed picture"
 	@PICTURE_DEF=$(basename $<).def PICTURE=$@ PICTURE_LEFS="$(PORT_BUILD)/rbp_port.lef" QT_QPA_PLATFORM=offscreen \
@@ -203,7 +223,7 @@ $(TOP_BUILD)/rbp_top_placed.png: $(TOP_BUILD)/5_dplace.odb flow/scripts/picture.
 $(TOP_BUILD)/reports/5_dplace_func.rpt: $(TOP_BUILD)/5_dplace.odb flow/scripts/timing.tcl
 	$(call layout_stage,rbp_top,$<,timing,$(TOP_FUNC_SDC))
 
-.PHONY: port-place port-route port-gds port-views top-place top-route top-gds layout-pictures layout-timing
+.PHONY: port-place port-route port-gds port-views top-place top-route top-gds top-views layout-pictures layout-timing
 port-place: $(PORT_BUILD)/5_dplace.odb
 port-route: $(PORT_BUILD)/final.odb
 port-gds: $(PORT_BUILD)/final.gds
@@ -211,6 +231,7 @@ port-views: $(PORT_BUILD)/rbp_port.lef $(PORT_BUILD)/rbp_port_tt.lib $(PORT_BUIL
 top-place: $(TOP_BUILD)/5_dplace.odb
 top-route: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
+top-views: $(TOP_BUILD)/rbp_top.lef $(TOP_BUILD)/rbp_top_tt.lib $(TOP_BUILD)/rbp_top_ff.lib
 layout-pictures: $(PORT_BUILD)/rbp_port_placed.png $(PORT_BUILD)/rbp_port_routed.png $(TOP_BUILD)/rbp_top_placed.png \
   $(TOP_BUILD)/rbp_top_routed.png
 layout-timing: $(PORT_BUILD)/reports/5_dplace_func.rpt $(TOP_BUILD)/reports/5_dplace_func.rpt
