@@ -77,12 +77,13 @@ check-scan: $(SCAN_NETLIST)
 
 # Shift through every chain of both final netlists: the partition's 8, and the block's 68,
 # which are the partitions' 64 through the top and the top's own 4. The netlist text holds the
-# partition once for its eight copies, so the top's chain length is bounded by hand.
+# partition once for its eight copies, so the top's chain length is bounded by hand. The
+# partitions' chains and the top's are each held within one flop.
 check-scan-final:
 	@SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist build/rbp_port/final.v \
 	  -macros "$(SCAN_MACROS)" -top rbp_port -chains 8 -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_final_port
 	@SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist "build/rbp_top/final.v build/rbp_port/final.v" \
-	  -macros "$(SCAN_MACROS)" -top rbp_top -chains 68 -max_length 1600 -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_final_top
+	  -macros "$(SCAN_MACROS)" -top rbp_top -chains 68 -max_length 1600 -groups "{0 63} {64 67}" -models "$(SCAN_MODELS)" -work $(CHECKS_BUILD)/scan_final_top
 
 check-scan-cases:
 	@SIM="$(SIM)" $(TCLSH) scripts/scan_shift.tcl -hook $(SCAN_HOOK) -netlist tests/cases/scan_tiny.v \

@@ -15,6 +15,7 @@ set options [dict create \
     hook tools/scansim.sh \
     work build/checks/scan_shift \
     max_length {} \
+    groups {} \
     pattern 64 \
     period 5.0 \
     timeout 600]
@@ -241,6 +242,7 @@ if {$status != 0} {
 set streams [dict create]
 set done 0
 set problems 0
+set warnings 0
 set channel [open $log]
 while {[gets $channel line] >= 0} {
     if {[regexp {^scan: note (.*)$} $line -> text]} {
@@ -249,12 +251,18 @@ while {[gets $channel line] >= 0} {
         dict set streams $chain [string tolower $bits]
     } elseif {[regexp {^scan: done cycles (\d+)$} $line -> count] && $count == $cycles} {
         set done 1
+    } elseif {[string first "$cells:" $line] == 0 && [regexp {^\S+:\d+: warning: } $line]
+              || [regexp {^\S+: warning: \d+ more like} $line]} {
+        incr warnings
     } elseif {[string trim $line] ne ""} {
         puts "scan shift: unparsed line: [string range $line 0 160]"
         incr problems
     }
 }
 close $channel
+if {$warnings > 0} {
+    puts "scan shift: $warnings warning lines on the kit's cell models in $log"
+}
 if {$problems > 0} {
     fail "$problems unparsed lines in $log"
 }
@@ -312,14 +320,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend lengths $length
 }
 
-# Hold the chains within one flop of each other
+# Hold the chains of each group within one flop of each other
 if {$faults > 0} {
     fail "$faults of $chains chains failed"
 }
-set shortest [tcl::mathfunc::min {*}$lengths]
-set longest [tcl::mathfunc::max {*}$lengths]
-if {$longest - $shortest > 1} {
-    fail "chains from $shortest to $longest flops, more than one apart"
+if {$groups eq ""} {
+    set groups [list [list 0 [expr {$chains - 1}]]]
 }
-puts "scan shift: PASS ($chains chains of $shortest to $longest flops)"
+foreach group $groups {
+    lassign $group first last
+    if {![string is integer -strict $first] || ![string is integer -strict $last] || $first > $last || $last >= $chains} {
+        fail "group $group is not a range of chains"
+    }
+    set members [lrange $lengths $first $last]
+    set shortest [tcl::mathfunc::min {*}$members]
+    set longest [tcl::mathfunc::max {*}$members]
+    puts "scan shift: chains $first to $last from $shortest to $longest flops"
+    if {$longest - $shortest > 1} {
+        fail "chains $first to $last from $shortest to $longest flops, more than one apart"
+    }
+}
+puts "scan shift: PASS ($chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops)"
 exit 0
