@@ -16,11 +16,21 @@ module fakeram_256x128 (
   reg             fault;
   integer         text_length;
   integer         path_length;
-  integer         shift;
+  integer         text_parts;
+  integer         path_parts;
+  integer         text_low [0:7];
+  integer         text_high [0:7];
+  integer         path_low [0:31];
+  integer         path_high [0:31];
+  integer         first;
+  integer         part;
   integer         position;
+  integer         offset;
   reg             matched;
 
-  // Find a fault request whose text occurs in this instance path
+  // Find a fault request whose dot-separated parts end consecutive parts of this instance
+  // path. A netlist can rename an instance by a prefix (u_way1 as u_u_way1), so a part
+  // matches the end of a path part. Strings are right-aligned: byte 0 is the last character.
   initial begin
     fault = 1'b0;
     fault_text = 0;
@@ -35,11 +45,42 @@ module fakeram_256x128 (
         if (path[8*position +: 8] != 8'd0)
           path_length = position + 1;
       end
-      for (shift = 0; shift + text_length <= path_length; shift = shift + 1) begin
+
+      // Split both strings at the dots, last part first
+      text_parts = 0;
+      text_low[0] = 0;
+      for (position = 0; position <= text_length; position = position + 1)
+        if (position == text_length || fault_text[8*position +: 8] == ".") begin
+          if (text_parts < 8) begin
+            text_high[text_parts] = position - 1;
+            text_parts = text_parts + 1;
+            if (text_parts < 8)
+              text_low[text_parts] = position + 1;
+          end
+        end
+      path_parts = 0;
+      path_low[0] = 0;
+      for (position = 0; position <= path_length; position = position + 1)
+        if (position == path_length || path[8*position +: 8] == ".") begin
+          if (path_parts < 32) begin
+            path_high[path_parts] = position - 1;
+            path_parts = path_parts + 1;
+            if (path_parts < 32)
+              path_low[path_parts] = position + 1;
+          end
+        end
+
+      // Compare each run of path parts with the text's parts
+      for (first = 0; first + text_parts <= path_parts; first = first + 1) begin
         matched = (text_length > 0);
-        for (position = 0; position < text_length; position = position + 1)
-          if (path[8*(shift+position) +: 8] != fault_text[8*position +: 8])
+        for (part = 0; part < text_parts; part = part + 1) begin
+          if (path_high[first+part] - path_low[first+part] < text_high[part] - text_low[part])
             matched = 1'b0;
+          else
+            for (offset = 0; offset <= text_high[part] - text_low[part]; offset = offset + 1)
+              if (path[8*(path_low[first+part]+offset) +: 8] != fault_text[8*(text_low[part]+offset) +: 8])
+                matched = 1'b0;
+        end
         if (matched)
           fault = 1'b1;
       end
