@@ -11,6 +11,8 @@ set macro_halo 1.0
 # obstruction of an SRAM stacked right above, so stacked SRAMs keep one row apart.
 set macro_stack_gap 0.54
 set macro_pin_halo 2.0
+# two rows, which the 0.4 um data-edge pins overlap
+set data_edge_rows_cut 2
 set channel_min_width 10.0
 set channel_track_usage 0.7
 set band_min_height 20.0
@@ -51,7 +53,9 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
-set strap_m5 {0.12 0.072 5.4 1.0}
+# M5 straps at half the M6 pitch, so that no rail runs more than about 2.7 um from a via
+# where rows end at an SRAM column, which put 6 mV of the virus's drop on a clock buffer
+set strap_m5 {0.12 0.072 2.7 1.0}
 # M6 is the only horizontal layer over the SRAMs, so its straps take the narrowest width
 # that carries a row of vias from the top's M7.
 set strap_m6 {0.160 0.096 5.4 0.513}

@@ -255,7 +255,10 @@ if {$level eq "partition"} {
   puts [format "block outline %.3f um wide from this partition" $block_width]
   puts [format "partition outline %.3f x %.3f um (SRAM row %.2f um wide)" $width $height $sram_row_width]
 
-  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
+  # Leave rows out under the data-edge pins, whose rails the grid's vias can't reach there
+  set row_height [ord::dbu_to_microns [$site getHeight]]
+  set core_top [expr {$height - $data_edge_rows_cut * $row_height}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $core_top] -site $site_name
   source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
   # Stand the SRAMs in columns along the spine edge
