@@ -111,7 +111,8 @@ signoff-checks: port-gds top-gds | signoff-top
 	@$(MAKE) --no-print-directory check-xreset
 	@$(MAKE) --no-print-directory check-vt VT_DESIGNS="build/rbp_port/final.def build/rbp_top/final.def"
 	@$(MAKE) --no-print-directory check-scan-final check-bist-tap check-bump-sources
-	@$(MAKE) --no-print-directory check-bist-tap-cases check-bump-sources-cases
+	@$(MAKE) --no-print-directory check-bist-tap-cases check-bump-sources-cases ir-report-cases
+	@$(MAKE) --no-print-directory ir-report
 	@$(MAKE) --no-print-directory flat-timing
 
 # Hand-off views
@@ -121,6 +122,8 @@ views: port-gds port-views top-gds top-views
 	@mkdir -p $(VIEWS)
 	@cp build/rbp_top/rbp_top.lef build/rbp_top/rbp_top_ss.lib build/rbp_top/rbp_top_tt.lib build/rbp_top/rbp_top_ff.lib $(VIEWS)/
 	@cp build/rbp_top/bumps.csv $(VIEWS)/rbp_top_bumps.csv
+	@test -f $(IR_REPORT) || { echo "views: no IR report in $(IR_REPORT), which make signoff writes"; exit 1; }
+	@cp $(IR_REPORT) $(VIEWS)/
 	@cp build/rbp_top/final.gds $(VIEWS)/rbp_top.gds
 	@cp build/rbp_top/final.v $(VIEWS)/rbp_top.v
 	@cp build/rbp_top/final.spef $(VIEWS)/rbp_top.spef

@@ -107,3 +107,19 @@ check-bump-sources: build/rbp_top/3_pdn.odb
 check-bump-sources-cases: build/rbp_top/3_pdn.odb
 	$(call expect_fail,$(PYTHON_EXE) scripts/bump_sources.py --bumps tests/cases/bumps_unparsed.csv --def build/rbp_top/3_pdn.def --config signoff/rbp_top.toml --check,the bump sources from a map with an unparsed line)
 	$(call expect_fail,$(PYTHON_EXE) scripts/bump_sources.py --bumps tests/cases/bumps_moved.csv --def build/rbp_top/3_pdn.def --config signoff/rbp_top.toml --check,the bump sources against a moved bump)
+
+# IR report of the block from the sign-off runs of both levels, against each level's share
+IR_REPORT := build/ir/rbp_top_ir.rst
+
+.PHONY: ir-report ir-report-cases
+
+ir-report:
+	@mkdir -p $(dir $(IR_REPORT))
+	@$(PYTHON_EXE) scripts/ir_report.py --port build/signoff/rbp_port --top build/signoff/rbp_top \
+	  --bumps build/rbp_top/bumps.csv --output $(IR_REPORT)
+
+ir-report-cases:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON_EXE) scripts/ir_report.py --port tests/cases/ir_within --top tests/cases/ir_within \
+	  --bumps tests/cases/ir_bumps.csv --output $(CHECKS_BUILD)/ir_within.rst
+	$(call expect_fail,$(PYTHON_EXE) scripts/ir_report.py --port tests/cases/ir_over --top tests/cases/ir_within --bumps tests/cases/ir_bumps.csv --output $(CHECKS_BUILD)/ir_over.rst,the IR report with the partition's VDD over its share)
