@@ -425,7 +425,7 @@ package rbp_model;
     int head_length;
     logic [15:0] trill;
 
-    bytes = int'(meta[11:4]);
+    bytes = clip_count(int'(meta[11:4]));
     strip = meta[3];
     w = mask_window(raw, bytes);
     h = parse(w);

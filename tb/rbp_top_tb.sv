@@ -1470,6 +1470,8 @@ module rbp_top_tb;
   task automatic test_egress();
     data_item_t item;
     int sizes [3] = '{124, 125, 128};
+    int counts [16] = '{0, 1, 6, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 129, 255};
+    int drops_before;
     rbp_reference::vlan_words = 1;
 
     // adjacency 0 inserts a tag and adjacency 1 does not
@@ -1500,6 +1502,25 @@ module rbp_top_tb;
     all_ready(100);
     drain(2000);
     note("window cases of 124, 125 and 128 bytes passed");
+
+    // byte counts that end inside the fixed header, and counts over 128
+    drops_before = eg_drops_seen;
+    for (int p = 0; p < 8; p++)
+      foreach (counts[c])
+        for (int has_tag = 0; has_tag < 2; has_tag++)
+          for (int a = 0; a < 3; a++) begin
+            item = rbp_reference::random_egress(p, 0, 128);
+            item.window = rbp_reference::make_frame(has_tag, counts[c] > 128 ? 4 * rbp_reference::random_range(0, MAX_OPTION_BYTES / 4) : 0, 0, 6'(rbp_reference::random_range(1, 63)), 16'(rbp_reference::random32()), 16'(rbp_reference::random32()), 12'(rbp_reference::random32()), 0, 16'h22f3);
+
+            // fill every lane at and beyond the count with a non-zero byte
+            for (int i = counts[c]; i < 128; i++)
+              item.window[8*i +: 8] = 8'(rbp_reference::random_range(1, 255));
+            item.bytes = counts[c];
+            item.meta = {8'(counts[c]), a == 2, a == 2 ? 3'(rbp_reference::random32()) : 3'(a)};
+            eg_send[p].push_back(item);
+          end
+    drain(2000);
+    note($sformatf("short counts and counts over 128 passed, %0d of %0d frames dropped", eg_drops_seen - drops_before, 8 * $size(counts) * 6));
 
     random_back_pressure();
     queue_egress(150, 40, 10, 4);
