@@ -63,3 +63,37 @@ Power
 VDD and VSS enter from bumps on a 50 um pitch over the whole block, with each rail's
 outermost bumps within 30 um of every edge. M8 and M9 carry power only, and the block's
 signals use M1 to M7.
+
+Hand-off views
+--------------
+
+``make views`` collects the hand-off views in ``build/views`` after ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``rbp_top.gds``
+     - the block's layout, with the partitions' layouts merged
+   * - ``rbp_top.lef``
+     - the block's abstract, with its data pins on M3 and M5, the west-edge pins on M4 and M6,
+       and its supply pins on M9
+   * - ``rbp_top_ss.lib``, ``rbp_top_tt.lib``, ``rbp_top_ff.lib``
+     - the block's timing views at the slow, typical and fast corners, each written with
+       only that corner loaded
+   * - ``rbp_top.v``, ``rbp_port.v``
+     - the scan-inserted netlists of the top and of the partition
+   * - ``rbp_top.spef``, ``rbp_port.spef``
+     - the extracted parasitics of both levels
+   * - ``rbp_top*.sdc``
+     - the block's constraints, for the flow and for each mode
+   * - ``rbp_port.gds``, ``rbp_port.lef``, ``rbp_port_*.lib``
+     - the partition's own views, from which the block was built
+   * - ``rbp_top_bumps.csv``
+     - the bump map, each rail's bump centres in um from the block's southwest corner
+   * - ``rbp_top_ir.rst``
+     - the IR report at the power virus, with each level's drop and power
+
+Note that the timing views leave out paths inside the partitions. Chip timing that needs
+them reads the netlists and parasitics of both levels.

@@ -226,6 +226,11 @@ and egress pins the east part, with the egress input and output words interleave
 order, so that each shifter lane sits between its input and output pins. The spine-edge
 pins lie beside the node and BIST engine, with ``clk`` in their middle.
 
+The core stops two rows short of the data edge, because the 0.4 um pins there leave the
+grid no room for vias onto those rows' rails. While it is routed, the partition keeps its
+own M6 wires 1.0 um off the data edge and 0.4 um off the spine edge, since the top's
+router reaches the M5 pins by vias from M6.
+
 The block is a 2:1 rectangle. Its width is four partitions, three vertical channels of
 9.94 um and two side margins, and its height is two partitions, a spine of about 20 um and
 margins of 6 um at the north and south. The partition outline is chosen so that this gives
@@ -291,8 +296,10 @@ registers. ``jtag_tck`` has a small tree of its own at the top.
 Power
 -----
 
-Each partition has M1 and M2 rails and M5 and M6 straps, with extra M5 straps over the two
-way SRAMs, which are read every cycle in the power virus, and its supply pins on M6. The
+Each partition has M1 and M2 rails, M5 straps every 2.7 um and M6 straps every 5.4 um,
+with extra M5 straps over the two way SRAMs, which are read every cycle in the power virus,
+and its supply pins on M6. The M5 pitch keeps every rail within about 2.7 um of a via
+where rows end at an SRAM column. The
 top adds M7 straps over the whole block, joined to the partitions' M6 pins, and M8 and M9
 straps that carry power only.
 
@@ -305,7 +312,11 @@ Each rail's bumps lie on a 50 um square lattice, and the VSS lattice is offset f
 VDD lattice by half a pitch in x and y. No current crosses the block's edge, so the
 lattices are placed on the final outline with each rail's outermost bumps within 30 um of
 every edge. On the outline above this gives 72 VDD and 66 VSS bumps, which the top's
-floorplan writes as the bump map for the IR analysis.
+power grid stage writes as the bump map. For the IR analysis each bump is taken as a 16 um
+pad that feeds its rail's M9 strap beneath it at four points, and ``make bump-sources``
+writes these points into the top's sign-off configuration. ``make ir-report`` then reads
+both levels' sign-off runs and holds each rail's drop to its level's share and the sum of
+the levels, scaled by 1.25, to 21 mV.
 
 SRAM power is counted at 3.0 mW for each 256x64 and 5.0 mW for each 256x128 read every
 cycle, scaled by the enable rate. The SRAM Liberty charges about 2.86 mW for every cycle in

@@ -160,3 +160,33 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      - 11,173
      - port_full_signoff.rst
+   * - block, partition M6 kept off its pin edges
+     - rbp_top
+     - final (flow report)
+     - +20.4
+     - 0
+     - +12.0
+     -
+     - 0
+     -
+     - top_edge_route.rst
+   * - partition, first IR at the virus
+     - rbp_port
+     - whole sign-off
+     - +45.0
+     - 0
+     - +11.0
+     -
+     - 0
+     - 11,083
+     - port_ir.rst
+   * - partition, rows cut and M5 straps at 2.7 um
+     - rbp_port
+     - whole sign-off
+     - +56.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 11,127
+     - port_full_signoff.rst

@@ -1,39 +1,67 @@
-Partition, first whole sign-off
-===============================
+Partition, whole sign-off
+=========================
 
-The whole sign-off was started on the routed partition of commit f20e0c1
-(``signoff run signoff/rbp_port.toml``, four jobs). The checks below had ended when
-this record was written, and the run was still in gate simulation, power, IR, DRC and
-the constraint checks, whose results are not recorded here. Apart from structure, every check that ended
-passed on the design; a FAIL line here only asks for its pending row to be removed,
-which was done. Structure is open on four constant outputs (the reserved descriptor bits
-7 to 4) and 262 unread inputs (ingress payload bits that no header field uses), which
-still need their [[allow]] entries and reasons.
+The whole sign-off of the routed partition (``signoff run signoff/rbp_port.toml -j 8
+--record``) ended with SIGNOFF PASS. It ran on the layout built from commit 2a6419e, with
+the testbench and SRAM models of commit cb13081, in 37 minutes. Its figures are in
+``runs/signoff.csv``.
 
 ::
 
-    N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
-    FAIL  antenna      0 of 1 items passed, 29 s
-    FAIL  placement    4 of 5 items passed, 41 s
-    FAIL  grid         7 of 8 items passed, 57 s
-    PASS  size         2 of 2 items passed, 62 s
-    OPEN  structure    4 of 6 items passed, 68 s
-    PASS  design       14 of 14 items passed, 68 s
-    FAIL  lvs          7 of 8 items passed, 205 s
-    FAIL  equiv        6 of 7 items passed, 220 s
-    FAIL  rtl          6 of 7 items passed, 372 s
-    FAIL  crossings    4 of 5 items passed, 602 s
-    FAIL  routing      6 of 7 items passed, 741 s
-    FAIL  macros       11 of 12 items passed, 1006 s
-    FAIL  parasitics   3 of 4 items passed, 1088 s
-    FAIL  electrical   19 of 20 items passed, 1089 s
-    FAIL  slack        54 of 55 items passed, 1090 s
-    FAIL  corners      14 of 15 items passed, 1090 s
-    PASS  coverage     3 of 3 items passed, 1124 s
-    PASS  bench        15 of 15 items passed, 1921 s
+    PASS  placement    4 of 4 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    4 of 4 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  sdc          29 of 29 items passed
+    SIGNOFF PASS rbp_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, SS
+     - +56.8 ps
+   * - hold slack, FF
+     - +7.1 ps
+   * - clock latency and skew, SS
+     - 201 ps and 24 ps
+   * - power at the virus
+     - 32.0 mW
+   * - worst IR drop
+     - 1.78 mV (0.25%)
+   * - cells and registers
+     - 25,957 and 5,975
+   * - router and deck violations
+     - 0 and 0
+   * - coverage, mutants
+     - 100% of lines and branches, 28 of 30 mutants caught
 
 Notes printed by the run: asap7 has no LVS deck, so the GDS's metal and vias were traced
-to the cells' pins with the SRAMs taken as their LEF pins, and equivalence compared only
-with scan_en at 0, without the scan outputs.
+to the cells' pins with the SRAMs taken as their LEF pins; equivalence compared only with
+``scan_en`` at 0, without the scan outputs; DRC ran on 36 of the die's 169 windows, and
+markers in rules that stock blocks break too were not judged; SRAM power and the paths
+through the SRAMs rest on typical-only views and are estimates.
+
+Earlier runs
+------------
+
+The first whole run, on the layout of commit f20e0c1, was stopped by the end of the
+session. Structure then failed on four reserved descriptor outputs and 262 unread payload
+bits, which are now listed under ``[[allow]]`` with their reasons. The next whole run, on
+the layout of commit 4da4ec2, passed every check but IR (see ``port_ir.rst``) and gate
+simulation, whose faulted BIST run read a pass because the SRAM models did not recognise
+the flattened instance names (fixed in commit cb13081).
+
+After this run, commit daca788 added short egress frames to the egress run and clamped
+egress counts in the model. The bench and mutant checks were run again on that commit
+alone (``--only bench,mutants``) and passed, with the same two survivors.
