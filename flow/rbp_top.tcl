@@ -16,6 +16,8 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set routing_layers {M1 M7}
 set pin_depth 0.4
+# two rows at the north and south edges, which the 0.4 um data pins overlap
+set data_edge_rows_cut 2
 
 # west edge pins around the spine, clock in the south margin
 set west_pin_layers {{M4 2} {M6 2}}
@@ -37,8 +39,11 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m7 {0.544 0.096 10.8 1.0}
-set strap_m8 {1.6 1.0 25.0 3.0}
-set strap_m9 {1.6 1.0 25.0 3.0}
+# M8 and M9 carry power alone. With 1.6 um straps every 25 um the virus's drop at the
+# partitions' pins reached 14.9 mV, over the top's share, so the straps take the widest
+# width that the grid builder allows at twice the density.
+set strap_m8 {2.0 1.0 12.5 3.0}
+set strap_m9 {2.0 1.0 12.5 3.0}
 set bump_pitch 50.0
 set bump_edge_reach 30.0
 set bump_clearance 2.0

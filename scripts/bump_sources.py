@@ -85,7 +85,8 @@ def sources(bumps, straps, layer, pad, points):
                 fail(f"the {net} strap at x = {x_low} um misses the bump at ({x}, {y})")
             for index in range(points):
                 point_y = low + (high - low) * (index + 0.5) / points
-                result[net].append((layer, round((x_low + x_high) / 2, 3), round(point_y, 3)))
+                point_x = (max(x_low, x - pad / 2) + min(x_high, x + pad / 2)) / 2
+                result[net].append((layer, round(point_x, 3), round(point_y, 3)))
     return result
 
 

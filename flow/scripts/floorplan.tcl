@@ -343,7 +343,10 @@ if {$level eq "partition"} {
   if {$spine_width < 0.5 * $spine_target || $spine_width > 1.5 * $spine_target} {
     error "spine of $spine_width um is far from $spine_target um: derive the partition again"
   }
-  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site_name
+  # Leave rows out under the north and south edge pins, whose rails the grid's vias can't reach
+  set row_height [ord::dbu_to_microns [$site getHeight]]
+  set edge_cut [expr {$data_edge_rows_cut * $row_height}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 $edge_cut $width [expr {$height - $edge_cut}]] -site $site_name
   source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
   foreach entry $partitions {
