@@ -1094,12 +1094,12 @@ module rbp_top_tb;
     ig_out_ready = 8'hff;
     eg_out_ready = 8'hff;
     cfg_out_ready = 1;
-    // Clock TCK while the TAP reset is low, because a reset that is low from time 0 has
-    // no falling edge for a two-state simulator to act on.
+    // Clock TCK at 25 MHz while the TAP reset is low, because a reset that is low from
+    // time 0 has no falling edge for a two-state simulator to act on.
     if (!$test$plusargs("no_tck"))
       repeat (2) begin
-        #10.0 jtag_tck = 1;
-        #10.0 jtag_tck = 0;
+        #20.0 jtag_tck = 1;
+        #20.0 jtag_tck = 0;
       end
     #10.0 jtag_trst_n = 1;
     repeat (6) @(negedge clk);
