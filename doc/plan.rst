@@ -254,7 +254,8 @@ margins of 6 um at the north and south. The partition outline is chosen so that 
      - 6 um north and south, 9.94 um east and west
 
 Every block data pin lies directly over the partition pin that it feeds and is buffered in
-the margin beside it, so no data wire runs along the block. Configuration and JTAG pins are
+the margin beside it, so no data wire runs along the block. The block's core stops two rows short of its
+north and south edges, where the data pins leave the grid no room for vias onto the rails. Configuration and JTAG pins are
 on the west edge, and the clock pin is on the west edge in the south margin, at the
 southwest corner.
 
@@ -301,7 +302,7 @@ with extra M5 straps over the two way SRAMs, which are read every cycle in the p
 and its supply pins on M6. The M5 pitch keeps every rail within about 2.7 um of a via
 where rows end at an SRAM column. The
 top adds M7 straps over the whole block, joined to the partitions' M6 pins, and M8 and M9
-straps that carry power only.
+straps that carry power only, 2.0 um wide every 12.5 um, since M9 has 0.4 ohm a square.
 
 The static drop limit is 3% of 0.7 V, 21 mV, at 1.25 times the virus power. Drop scales
 with current, so this is 2.4% (16.8 mV) at the virus power as simulated. It is shared as
@@ -408,3 +409,12 @@ Every port has a minimum delay of -20 ps, a BUFx2 as its driver and a load of 4 
 block's ports do. The partition's sign-off configuration holds its constraints to these
 figures. ``scan_en`` and ``test_mode`` are held by case analysis in ``func`` and ``bist``,
 so their budget there binds nothing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cb13081. Its ``rtl`` folder was taken to GDS at both levels,
+through the partition's whole sign-off and through every check of the top's whole sign-off
+that ended. After freeze, an RTL change needs a reason from a report, a review or a failing
+test, and it is run again through coverage at both levels, which CI holds at 90% of lines
+and branches.
