@@ -190,3 +190,23 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 11,127
      - port_full_signoff.rst
+   * - block, first IR at the bumps
+     - rbp_top
+     - power and IR alone
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - top_ir.rst
+   * - block, edge rows cut and M8 and M9 widened, whole sign-off
+     - rbp_top
+     - whole sign-off, DRC and audits not ended
+     - +39.0 (flow)
+     - 0
+     - +14.8 (flow)
+     -
+     - 0
+     -
+     - top_full_signoff.rst
