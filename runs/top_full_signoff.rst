@@ -4,8 +4,8 @@ Block, whole sign-off
 The whole sign-off of the top (``signoff run signoff/rbp_top.toml -j 8 --record``, with
 ``patience = 3``) ran on the final layout built from commit d16dbc8, with the partition's
 views of its passing run and the testbench of commit 4e935c3. Every check that ended
-passed. DRC and the four constraint audits had not ended after 90 minutes, when the run was
-stopped to close the session, so it gave no verdict and wrote no figures.
+passed. The four constraint audits ended after 98 minutes; DRC had not ended when the run
+was stopped to close the session, so it gave no verdict and wrote no figures.
 
 ::
 
@@ -28,9 +28,12 @@ stopped to close the session, so it gave no verdict and wrote no figures.
     PASS  lvs          7 of 7 items passed
     PASS  ir           2 of 2 items passed
     PASS  routing      6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  sdc          30 of 30 items passed
 
-Not ended: drc, clocks, sdc, constrained, exceptions, and the levels, goals and record
-checks that follow them.
+Not ended: drc, and the levels, goals and record checks that follow it.
 
 Notes printed by the run: the top is timed by the partition's Liberty views, not flat (the
 project's flat timing covers that); LVS traced the partitions to their pins only;
@@ -47,5 +50,5 @@ that layout failed IR (``top_ir.rst``). That whole run was stopped with DRC and 
 unfinished, and a run of DRC and the audits alone on the same layout had not ended DRC after
 70 minutes either.
 
-The top's DRC and audits need a run that is left to end, with nothing else on the
-machine. No check has failed on them so far.
+The top's DRC needs a run that is left to end, with nothing else on the machine. No check
+has failed on it so far.
