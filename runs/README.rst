@@ -202,11 +202,11 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - top_ir.rst
    * - block, edge rows cut and M8 and M9 widened, whole sign-off
      - rbp_top
-     - whole sign-off, DRC and audits not ended
+     - whole sign-off, failed on V6 spacing in the grid
      - +39.0 (flow)
      - 0
      - +14.8 (flow)
      -
-     - 0
+     - 32,956 (deck)
      -
      - top_full_signoff.rst

@@ -18,3 +18,23 @@ rbp_port,setup_slack_ns,0.056793
 rbp_port,synth_cells,25970
 rbp_port,timed_endpoints,40062
 rbp_port,wire_length_um,313831
+rbp_top,bench_cycles,5955
+rbp_top,bench_egress_latency_cycles,4
+rbp_top,bench_egress_mpps,531.3
+rbp_top,bench_ingress_latency_cycles,8
+rbp_top,bench_ingress_mpps,531.3
+rbp_top,bench_workload_end_ns,5609.1
+rbp_top,bench_workload_start_ns,4848
+rbp_top,cell_area_um2,3709.92
+rbp_top,core_area_um2,155069
+rbp_top,die_area_um2,155762
+rbp_top,excepted_endpoints,190
+rbp_top,exceptions,18
+rbp_top,hold_slack_ns,0.01456
+rbp_top,max_delays_ns,10.941
+rbp_top,period_ns,0.941
+rbp_top,power_mw,268.266
+rbp_top,setup_slack_ns,0.03711
+rbp_top,synth_cells,13201
+rbp_top,timed_endpoints,54896
+rbp_top,wire_length_um,273010

@@ -3,9 +3,9 @@ Block, whole sign-off
 
 The whole sign-off of the top (``signoff run signoff/rbp_top.toml -j 8 --record``, with
 ``patience = 3``) ran on the final layout built from commit d16dbc8, with the partition's
-views of its passing run and the testbench of commit 4e935c3. Every check that ended
-passed. The four constraint audits ended after 98 minutes; DRC had not ended when the run
-was stopped to close the session, so it gave no verdict and wrote no figures.
+views of its passing run and the testbench of commit 4e935c3. It ended after 110 minutes
+with SIGNOFF FAIL on DRC alone; every other check passed, and its figures are in
+``runs/signoff.csv``.
 
 ::
 
@@ -33,22 +33,15 @@ was stopped to close the session, so it gave no verdict and wrote no figures.
     PASS  constrained  26 of 26 items passed
     PASS  sdc          30 of 30 items passed
 
-Not ended: drc, and the levels, goals and record checks that follow it.
+    FAIL  drc          3 of 4 items passed
+            fail rule/V6.S.1-2-3: 32956 of 'Min. spacing between V6 : 45nm' at (206.77, 143.91)
+            in rbp_top, ... stock blocks have none (in the grid's via arrays, give
+            add_pdn_connect a wider -cut_pitch)
+    PASS  levels       1 of 1 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF FAIL rbp_top (not signed off): 28 passed; failed: drc
 
-Notes printed by the run: the top is timed by the partition's Liberty views, not flat (the
-project's flat timing covers that); LVS traced the partitions to their pins only;
-equivalence compared only with ``scan_en`` at 0; crossings took ``jtag_trst_n`` as listed,
-without verifying it; each partition counts with the 31.97 mW of its own run.
-
-Earlier runs
-------------
-
-A run on the previous top layout (commit 2a6419e) passed the same checks but power, which
-refused the workload because the testbench clocked TCK at 50 MHz during its power-up reset
-(fixed in commit 4e935c3), and IR, which then could not run. A separate power and IR run on
-that layout failed IR (``top_ir.rst``). That whole run was stopped with DRC and the audits
-unfinished, and a run of DRC and the audits alone on the same layout had not ended DRC after
-70 minutes either.
-
-The top's DRC needs a run that is left to end, with nothing else on the machine. No check
-has failed on it so far.
+The deck ran on 314 of the die's 1,568 windows. The first marker lies in the spine, among
+the via stacks from the top's rails up to M7, which the grid builds with no cut pitch; the
+joint of the partitions' M6 pins to M7 has one of 0.078 um. The next layout gives the stacks
+a cut pitch that keeps V6 cuts 45 nm apart, and the top then needs another whole run.
