@@ -414,7 +414,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit cb13081. Its ``rtl`` folder was taken to GDS at both levels,
-through the partition's whole sign-off and through every check of the top's whole sign-off
-that ended. After freeze, an RTL change needs a reason from a report, a review or a failing
+through the partition's whole sign-off, and through the top's, which failed only on via
+spacing in the top's power grid. After freeze, an RTL change needs a reason from a report, a review or a failing
 test, and it is run again through coverage at both levels, which CI holds at 90% of lines
 and branches.
