@@ -66,7 +66,7 @@ if {$level eq "partition"} {
   add_straps core M8 $strap_m8
   add_straps core M9 $strap_m9
   add_pdn_connect -grid core -layers {M1 M2}
-  add_pdn_connect -grid core -layers {M2 M7}
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
