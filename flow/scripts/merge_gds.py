@@ -47,5 +47,9 @@ for cell in output.top_cells():
         faults += 1
 if faults:
     sys.exit(1)
-output.write(os.environ["MERGE_OUTPUT"])
+# Write no creation or modification time, so that the same inputs give the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.set_format_from_filename(os.environ["MERGE_OUTPUT"])
+save_options.gds2_write_timestamps = False
+output.write(os.environ["MERGE_OUTPUT"], save_options)
 print(f"merge: {os.environ['MERGE_OUTPUT']} written")
