@@ -303,6 +303,9 @@ and its supply pins on M6. The M5 pitch keeps every rail within about 2.7 um of 
 where rows end at an SRAM column. The
 top adds M7 straps over the whole block, joined to the partitions' M6 pins, and M8 and M9
 straps that carry power only, 2.0 um wide every 12.5 um, since M9 has 0.4 ohm a square.
+At the top, the via stacks from the rails up to M7 and the joints of M7 to the partitions'
+M6 pins place their cuts at a pitch of 0.078 um, which keeps V6 cuts 46 nm apart against
+the 45 nm that the rule deck asks; the arrays between M8 and M9 use 0.114 um.
 
 The static drop limit is 3% of 0.7 V, 21 mV, at 1.25 times the virus power. Drop scales
 with current, so this is 2.4% (16.8 mV) at the virus power as simulated. It is shared as
