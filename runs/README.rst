@@ -210,3 +210,33 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 32,956 (deck)
      -
      - top_full_signoff.rst
+   * - block, grid via stacks at a 78 nm cut pitch, whole sign-off
+     - rbp_top
+     - whole sign-off, failed on levels (partition GDS merged again)
+     - +45.8
+     - 0
+     - +12.0
+     -
+     - 0
+     -
+     - top_full_signoff.rst
+   * - partition, GDS without timestamps, whole sign-off
+     - rbp_port
+     - whole sign-off, passed
+     - +56.8
+     - 0
+     - +7.1
+     -
+     - 0
+     - 11,127
+     - port_full_signoff.rst
+   * - block, the same layout with the partition's new run, whole sign-off
+     - rbp_top
+     - whole sign-off, passed
+     - +45.8
+     - 0
+     - +12.0
+     -
+     - 0
+     -
+     - top_full_signoff.rst

@@ -50,14 +50,15 @@ block's whole sign-off (``top_full_signoff.rst``). With the partition's own drop
 at setup +39.0 ps and hold +14.8 ps by the flow's last report. SRAM power rests on the
 typical-only views, so these drops are estimates.
 
-``make ir-report`` was run on the partition's whole run and on a power and IR run of the
-final top alone (``--only power,ir``, 268.27 mW), since the top's whole run wrote no report
-before it was stopped::
+``make ir-report`` was last run on the partition's and the top's whole runs of the final
+layouts (``top_full_signoff.rst``; the top at 269.21 mW, with the grid's via stacks at a
+78 nm cut pitch), after an earlier report on a power and IR run of the top alone had read
+the same drops within 0.05 mV::
 
-    ir report: rbp_port VDD: 1.59 mV at clkbuf_leaf_5_clk (126.31, 75.33), share 5.60 mV, pass
+    ir report: rbp_port VDD: 1.60 mV at clkbuf_leaf_5_clk (126.31, 75.33), share 5.60 mV, pass
     ir report: rbp_port VSS: 1.78 mV at clkbuf_leaf_5_clk (126.31, 75.06), share 5.60 mV, pass
-    ir report: rbp_top VDD: 7.98 mV at u_port3 (513.39, 219.64), share 11.20 mV, pass
-    ir report: rbp_top VSS: 10.39 mV at u_port2 (375.24, 217.28), share 11.20 mV, pass
-    ir report: block VDD: 9.58 mV at the virus, 11.97 mV at 1.25 times its power, against 21.0 mV (pass)
-    ir report: block VSS: 12.17 mV at the virus, 15.21 mV at 1.25 times its power, against 21.0 mV (pass)
+    ir report: rbp_top VDD: 8.00 mV at u_port3 (513.39, 219.64), share 11.20 mV, pass
+    ir report: rbp_top VSS: 10.42 mV at u_port2 (375.24, 217.28), share 11.20 mV, pass
+    ir report: block VDD: 9.60 mV at the virus, 12.00 mV at 1.25 times its power, against 21.0 mV (pass)
+    ir report: block VSS: 12.20 mV at the virus, 15.25 mV at 1.25 times its power, against 21.0 mV (pass)
     ir report: PASS
