@@ -417,7 +417,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit cb13081. Its ``rtl`` folder was taken to GDS at both levels,
-through the partition's whole sign-off, and through the top's, which failed only on via
-spacing in the top's power grid. After freeze, an RTL change needs a reason from a report, a review or a failing
+through the partition's whole sign-off and the top's, which both ended with SIGNOFF PASS
+(the top's after its grid's via stacks were given a cut pitch, a change outside the RTL).
+After freeze, an RTL change needs a reason from a report, a review or a failing
 test, and it is run again through coverage at both levels, which CI holds at 90% of lines
 and branches.
