@@ -71,3 +71,24 @@ build/rbp_port/equivalence.pass: $(EQ_PLACED).odb build/rbp_port/synth.v build/s
 	@cd $(EQ_WORK) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log | sed 's/.*\] //'; test $$status -eq 0
 	@touch $@
+
+# Simulation of a testbench window with its activity
+# Every unit runs at 1ns/1ps, so the simulator's times are in ps. sim_window writes the SAIF of one
+# scope from a start time and stops the run at an end time. The simulator exits 1 when it stops
+# there, so the run's status file, not its exit code, tells how the run ended.
+SIM_THREADS ?= 4
+
+SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
+
+# Run a testbench: $(1) tops, $(2) status file, $(3) include folders
+sim_bench = $(SIM) sim $(addprefix --top ,$(1)) $(addprefix -I ,$(3)) --timescale 1ns/1ps --threads $(SIM_THREADS) --status $(2) --status-ended
+
+# Options of the window: $(1) SAIF, $(2) scope, $(3) start, $(4) end
+sim_window = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
+
+# Pass when a run reached $finish without an error: $(1) status file
+sim_finished = { test "$$(sed -n 1p $(1))" = "ran 0" && sed -n 2p $(1) | grep -q "^finish [0-9]*$$"; }
+
+# Pass when a run stopped at its end time without an error: $(1) status file, $(2) end time
+# The status gives the time of the run's last event, so the end time must carry an event.
+sim_stopped_at = { test "$$(sed -n 1p $(1))" = "stopped 0" && test "$$(sed -n 2p $(1))" = "timeout $(2)"; }
