@@ -4,6 +4,8 @@ FLOW_HOME      ?= /opt/orfs/flow
 LAYOUT_THREADS ?= 8
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 4
+# --release for the release bars
+SIGNOFF_FLAGS  ?=
 
 export FLOW_HOME
 
@@ -27,6 +29,7 @@ include flow/doc_pictures.mk
 include flow/congestion.mk
 include flow/ir.mk
 include scripts/views.mk
+include scripts/virus.mk
 include scripts/flat_timing.mk
 
 # Content stamps
@@ -82,6 +85,7 @@ check-bench-top:
 # The project's own checks on the placed partition and on their bad cases
 checks-ci: port-place
 	@$(MAKE) --no-print-directory check-xreset check-cases
+	@$(MAKE) --no-print-directory virus-activity-cases
 	@$(MAKE) --no-print-directory check-vt VT_DESIGNS=build/rbp_port/5_dplace.def
 	@$(MAKE) --no-print-directory check-scan SCAN_DEF=build/rbp_port/5_dplace.def
 
@@ -104,11 +108,11 @@ signoff: signoff-port signoff-top signoff-checks
 
 signoff-port: port-gds port-views
 	@echo "sign-off: rbp_port"
-	@$(SIGNOFF) run signoff/rbp_port.toml -j $(SIGNOFF_JOBS)
+	@$(SIGNOFF) run signoff/rbp_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-gds | signoff-port
 	@echo "sign-off: rbp_top"
-	@$(SIGNOFF) run signoff/rbp_top.toml -j $(SIGNOFF_JOBS)
+	@$(SIGNOFF) run signoff/rbp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-checks: port-gds top-gds | signoff-top
 	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
@@ -122,7 +126,7 @@ signoff-checks: port-gds top-gds | signoff-top
 # Hand-off views
 VIEWS := build/views
 
-views: port-gds port-views top-gds top-views
+views: port-gds port-views top-gds top-views virus-activity
 	@mkdir -p $(VIEWS)
 	@cp build/rbp_top/rbp_top.lef build/rbp_top/rbp_top_ss.lib build/rbp_top/rbp_top_tt.lib build/rbp_top/rbp_top_ff.lib $(VIEWS)/
 	@cp build/rbp_top/bumps.csv $(VIEWS)/rbp_top_bumps.csv
