@@ -6,6 +6,72 @@ abstract, Liberty views for the slow, typical and fast corners, scan-inserted ne
 both levels, the constraints by mode and the IR report. This page gives what the chip must
 provide around it. The signals and registers are given in the Interface specification.
 
+Outline and pins
+----------------
+
+The block is a rectangle of 539.136 x 269.568 um with its origin at the southwest corner.
+Partitions 0 to 3 sit in the north row and 4 to 7 in the south row, so each port's data
+pins lie on the block edge beside its partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - north
+     - data, descriptor and scan pins of ports 0 to 3 (``ig_in0`` to ``ig_in3``,
+       ``ig_out0`` to ``ig_out3``, ``eg_in0`` to ``eg_in3``, ``eg_out0`` to ``eg_out3``,
+       ``scan_in`` and ``scan_out`` bits 0 to 31)
+     - M3 and M5
+   * - south
+     - the same for ports 4 to 7 (``scan_in`` and ``scan_out`` bits 32 to 63)
+     - M3 and M5
+   * - west
+     - ``clk``, ``rst_n``, the configuration streams, the JTAG pins, ``scan_en``,
+       ``test_mode`` and the top's scan pins (bits 64 to 67)
+     - M4 and M6
+   * - east
+     - none
+     -
+
+The supply pins are VDD and VSS on M9. The abstract's obstructions cover the block's own
+shapes on M1 to M9, grown until they merge, so chip routing must not cross the block.
+
+Port budgets
+------------
+
+Each port's budget is the delay outside the block, counted from the clock edge as it
+reaches the block's registers (the mean arrival, one insertion delay after the edge at
+``clk``). An input must arrive at the block's pin no later than its budget after that
+edge, and an output must be taken with its budget left before the next one. The minimum
+delay is 0 at every port. The block's constraints assume a BUFx2 driving each input and
+4 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block (ps)
+   * - ``ig_inP_*``
+     - 330
+   * - ``ig_outP_*``
+     - 420
+   * - ``eg_inP_*``
+     - 420
+   * - ``eg_outP_*``
+     - 330
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 470
+   * - ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode`` in ``func`` and ``bist``
+     - 470
+   * - every data, configuration and scan port in ``shift`` (5 ns period)
+     - 2,000
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, against ``jtag_tck``
+     - 10,000
+
+``rst_n`` and ``jtag_trst_n`` have no budget (see Clock and reset).
+
 Clock and reset
 ---------------
 
@@ -32,11 +98,17 @@ parasitics gives the following, the same in every mode.
      - 41.2
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block. Hold it low for
-at least 4 cycles of ``clk``. After it rises, the block clears its SRAMs for 256 cycles
-and opens its ingress and configuration ports only then.
+at least 4 cycles of a running ``clk``, since the block's registers reset synchronously
+behind the synchronizer. After it rises, the block clears its SRAMs for 256 cycles and
+opens its ingress and configuration ports only then, so the frame buffers and the
+configuration agent must wait for ``ready``, as on any stream.
 
-``jtag_trst_n`` must be low at power-up, for at least 40 ns, so that the TAP and its BIST
-request start from a known state. TCK runs at up to 25 MHz and is asynchronous to ``clk``.
+``jtag_trst_n`` resets the TAP directly, without TCK. It must be low at power-up, for at
+least 40 ns, so that the TAP and its BIST request start from a known state. TCK runs at up
+to 25 MHz and is asynchronous to ``clk``.
+
+At power-up, assert both resets. They may be released in either order. Either may later
+be asserted alone, with the effects that the Interface specification gives under Resets.
 
 Neighbors
 ---------
@@ -69,17 +141,70 @@ Test
 
 ``scan_en`` and ``test_mode`` are 0 in functional operation. Each partition has eight scan
 chains and the top four, on ``scan_in`` and ``scan_out`` bits 8P to 8P+7 for port P and
-64 to 67 for the top, with the pins of a partition's chains on its data edge. Shift runs at
-200 MHz. Memory BIST is started and read through the TAP (MBIST_START and MBIST_STATUS).
+64 to 67 for the top, with the pins of a partition's chains on its data edge.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 with ``rst_n`` high and run ``clk`` at up
+to 200 MHz (the ``shift`` mode's constraints). Every clock gate is then open, the SRAMs are
+clocked in every cycle and their wrappers return their bypass registers. Capture runs with
+``scan_en`` at 0 and ``test_mode`` at 1. The kit's scan flops have only an inverting output,
+so some chains invert. Each partition's chains are alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - From ``scan_in`` to ``scan_out``
+   * - 8P (P = 0 to 7)
+     - 746
+     - straight
+   * - 8P+1 to 8P+7
+     - 747
+     - inverted
+   * - 64, 65, 66
+     - 721
+     - inverted
+   * - 67
+     - 722
+     - straight
+
+These figures come from ``make check-scan-final``, which shifts a pattern through all 68
+chains of the final netlists.
+
+Memory BIST is started and read through the TAP. Load MBIST_START (0b1000) and update its
+bit at 1, then load MBIST_STATUS (0b1001) and capture until bit 0 (busy) is 0 and bit 1
+(result valid) is 1. In the testbench a full run, with the clear after it, held the
+ingress closed for 2,832 to 3,032 cycles of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST_STATUS
+     - Meaning
+   * - 0x0002
+     - the run passed
+   * - bits 1 and 2 set, and bit 4+P for each failing partition P
+     - the run failed (0x0086: partition 3 alone)
+   * - 0x000A
+     - the run was aborted by a core reset, and must be started again
+   * - bit 0 set
+     - a run is under way
+
 While it runs, the ingress and configuration ports are not ready, and after it the SRAMs
 are cleared, so the tables must be written again.
 
 Power
 -----
 
-The block is 539.136 x 269.568 um. VDD and VSS enter from bumps on a 50 um lattice for
-each rail, with the VSS lattice offset by 25 um in x and y, and the whole pattern centred on
-the block. You must place the block so that its origin (the southwest corner) lies at the
+The block draws 270.25 mW at 0.7 V at the power virus, at 1.0625 GHz and the typical
+corner (each partition 32.32 mW, of which its SRAMs take 13.04 mW). The static drop at 1.25
+times that power is 10.45 mV on VDD and 11.98 mV on VSS, inside the block's 21 mV, with the
+bumps below as the only sources. The SRAM figures rest on typical-only views and are
+estimates. The power and drop come from the sign-off runs of both levels and the IR report
+(``rbp_top_ir.rst``).
+
+VDD and VSS enter from bumps on a 50 um lattice for each rail, with the VSS lattice offset
+by 25 um in x and y, and the whole pattern centred on the block. You must place the block so that its origin (the southwest corner) lies at the
 offset below from the chip's bump grid, or the bumps will miss the block's M9 straps.
 
 .. list-table::
@@ -135,6 +260,9 @@ Hand-off views
    * - ``rbp_port_drop_VDD.png``, ``rbp_port_drop_VSS.png``, ``rbp_top_drop_VDD.png``,
        ``rbp_top_drop_VSS.png``
      - each level's drop map at the virus, from its sign-off run
+   * - ``rbp_top_virus.saif``, ``rbp_top_virus.txt``
+     - the activity of the power virus: SAIF of the block in the testbench over the
+       workload test's window, and the window with the two simulator commands that write it
 
 The Liberty views' setup and hold arcs already hold the 5% derates of the block's
 constraints, but their clock-to-output arcs are nominal. Derate the views' delay arcs in
@@ -142,5 +270,24 @@ the chip's timing session as the block's constraints do, and leave their check a
 they are. Derated so, the views agree with flat timing of the final netlists within 4.3 ps
 at every corner (``make view-model-check``).
 
+The virus activity is written from the RTL, so it names the block's ports, registers and
+RTL nets. A power tool that reads it onto the final netlists finds the ports and registers
+but not most of the combinational nets, which then take its default activity. The power figures above come from sign-off's own
+run of the same test and window, not from this file.
+
 Note that the timing views leave out paths inside the partitions. Chip timing that needs
 them reads the netlists and parasitics of both levels.
+
+Known weaknesses
+----------------
+
+* The TAP updates its instruction and data registers on the rising edge of TCK that leaves
+  Update-IR or Update-DR, half a period later than IEEE 1149.1 gives. Chip-level test
+  sequences that depend on the exact update edge must allow for it.
+* The block has no boundary-scan register, so EXTEST and SAMPLE select BYPASS. Board tests
+  of the block's pins must go through the chip's own boundary scan.
+* A neighbor that never sends the second beat of a started frame delays a BIST run until it
+  does.
+* The SRAM figures (power, timing and drop) rest on typical-only views and are estimates.
+  DRC ran on the windows that sign-off draws, and LVS traces metal and vias to the cells'
+  pins, since the kit has no LVS deck.

@@ -320,3 +320,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 145,334 (die)
      - top_full_signoff.rst, closure_54.rst
+   * - first global route of both levels, more rounds and smaller reserves
+     - rbp_port, rbp_top
+     - global route
+     -
+     -
+     -
+     - 6 and 17 edges, unchanged by more rounds
+     -
+     -
+     - groute_overflow.rst
