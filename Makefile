@@ -30,6 +30,7 @@ include flow/congestion.mk
 include flow/ir.mk
 include scripts/views.mk
 include scripts/virus.mk
+include scripts/bench_4state.mk
 include scripts/flat_timing.mk
 
 # Content stamps
@@ -85,7 +86,7 @@ check-bench-top:
 # The project's own checks on the placed partition and on their bad cases
 checks-ci: port-place
 	@$(MAKE) --no-print-directory check-xreset check-cases
-	@$(MAKE) --no-print-directory virus-activity-cases
+	@$(MAKE) --no-print-directory virus-activity-cases check-bench-4state check-bench-4state-cases
 	@$(MAKE) --no-print-directory check-vt VT_DESIGNS=build/rbp_port/5_dplace.def
 	@$(MAKE) --no-print-directory check-scan SCAN_DEF=build/rbp_port/5_dplace.def
 
@@ -116,7 +117,7 @@ signoff-top: top-gds | signoff-port
 
 signoff-checks: port-gds top-gds | signoff-top
 	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
-	@$(MAKE) --no-print-directory check-xreset
+	@$(MAKE) --no-print-directory check-xreset check-bench-4state check-bench-4state-cases
 	@$(MAKE) --no-print-directory check-vt VT_DESIGNS="build/rbp_port/final.def build/rbp_top/final.def"
 	@$(MAKE) --no-print-directory check-scan-final check-scan-cases check-bist-tap check-bump-sources
 	@$(MAKE) --no-print-directory check-bist-tap-cases check-bump-sources-cases ir-report-cases

@@ -100,6 +100,8 @@ package rbp_model;
   static int vlan_words;
   // Random numbers of the bench's own, so that every simulator repeats a run
   static logic [63:0] rng_state;
+  // Values for unknown lanes come from a sequence of their own, so the main sequence is kept
+  static logic [63:0] fill_state;
 
   static function automatic logic [7:0] window_byte(window_t w, int i);
     if (i < 0 || i > 127)
@@ -226,8 +228,13 @@ package rbp_model;
   endfunction
 
   // Read a table entry as it stands after the writes before a version
-  static function automatic logic [127:0] table_read(int p, int region, int index, longint unsigned version);
+  static function automatic logic [127:0] table_read(int p, int region, logic [7:0] index, longint unsigned version);
     logic [127:0] value;
+
+    // give an unknown word for an unknown index, as the SRAM does
+    if ($isunknown(index))
+      return 'x;
+
     case (region)
       REGION_WAY0, REGION_WAY1: value = {64'd0, way_base[p][region][index]};
       REGION_RPF: value = {64'd0, rpf_base[p][index]};
@@ -240,7 +247,7 @@ package rbp_model;
     for (int k = 0; k < write_log[p].size(); k++)
       if (write_log[p][k].seq < version && write_log[p][k].region == REGION_CLEAR && region < REGION_ADJACENCY)
         value = '0;
-      else if (write_log[p][k].seq < version && write_log[p][k].region == region && write_log[p][k].index == index[7:0])
+      else if (write_log[p][k].seq < version && write_log[p][k].region == region && write_log[p][k].index == index)
         value = write_log[p][k].value;
     return value;
   endfunction
@@ -541,6 +548,27 @@ package rbp_model;
       if (i >= bytes)
         w[8*i +: 8] = unknown ? 8'hxx : 8'(random32());
     return w;
+  endfunction
+
+  // Give every unknown byte a defined value from the fill sequence
+  static function automatic window_t define_lanes(window_t w);
+    for (int i = 0; i < 128; i++)
+      if ($isunknown(w[8*i +: 8])) begin
+        fill_state ^= fill_state << 13;
+        fill_state ^= fill_state >> 7;
+        fill_state ^= fill_state << 17;
+        w[8*i +: 8] = fill_state[39:32] ^ fill_state[7:0];
+      end
+    return w;
+  endfunction
+
+  // Mark the bits that are unknown in a result where the model's are defined
+  static function automatic bit [1023:0] unknown_bits(logic [1023:0] seen, logic [1023:0] expected);
+    bit [1023:0] marked;
+    marked = '0;
+    for (int i = 0; i < 1024; i++)
+      marked[i] = $isunknown(seen[i]) && !$isunknown(expected[i]);
+    return marked;
   endfunction
 
   static function automatic logic [15:0] nick_for(int way, logic [7:0] index);

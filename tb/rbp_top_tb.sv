@@ -395,8 +395,15 @@ module rbp_top_tb;
         end
     if (!matched) begin
       expected = rbp_reference::ingress(p, f.window, f.bytes, low > ig_way_version[p] ? low : ig_way_version[p], low > ig_other_version[p] ? low : ig_other_version[p]);
-      fail($sformatf("ingress port %0d descriptor mismatch, frame in at cycle %0d (%0d bytes): expected %h, seen %h (tables at %0d to %0d)", p, f.t_first, f.bytes, expected, seen, low, other_high));
+      if (rbp_reference::unknown_bits(seen, expected) != 0)
+        fail($sformatf("ingress port %0d descriptor has unknown bits where the model expects defined values, frame in at cycle %0d (%0d bytes): expected %h, seen %h", p, f.t_first, f.bytes, expected, seen));
+      else
+        fail($sformatf("ingress port %0d descriptor mismatch, frame in at cycle %0d (%0d bytes): expected %h, seen %h (tables at %0d to %0d)", p, f.t_first, f.bytes, expected, seen, low, other_high));
     end
+
+    // fail on an unknown descriptor that the model predicts too, since only unknown bytes inside the frame give one
+    if (matched && $isunknown(seen))
+      fail($sformatf("ingress port %0d descriptor %h is unknown as the model predicts, so the frame in at cycle %0d carries unknown bytes inside its %0d bytes", p, seen, f.t_first, f.bytes));
 
     // latency while the output was ready
     latency = int'(cycle - f.t_first);
@@ -436,8 +443,15 @@ module rbp_top_tb;
     end
     if (!matched) begin
       rbp_reference::egress(p, f.window, f.meta, low > eg_version[p] ? low : eg_version[p], out, result);
-      fail($sformatf("egress port %0d first beat mismatch, frame in at cycle %0d (meta %h): expected meta %h data %h, seen meta %h data %h (tables at %0d to %0d of %0d)", p, f.t_first, f.meta, result, out[511:0], seen_meta, seen_data, low, high, rbp_reference::write_count[p]));
+      if (rbp_reference::unknown_bits({seen_meta, seen_data}, {result, out[511:0]}) != 0)
+        fail($sformatf("egress port %0d first beat has unknown bits where the model expects defined values, frame in at cycle %0d (meta %h): expected meta %h data %h, seen meta %h data %h", p, f.t_first, f.meta, result, out[511:0], seen_meta, seen_data));
+      else
+        fail($sformatf("egress port %0d first beat mismatch, frame in at cycle %0d (meta %h): expected meta %h data %h, seen meta %h data %h (tables at %0d to %0d of %0d)", p, f.t_first, f.meta, result, out[511:0], seen_meta, seen_data, low, high, rbp_reference::write_count[p]));
     end
+
+    // fail on an unknown output that the model predicts too, in either beat
+    if (matched && ($isunknown(out) || $isunknown(result)))
+      fail($sformatf("egress port %0d output is unknown as the model predicts, so the frame in at cycle %0d (meta %h) carries unknown bytes inside its count: meta %h data %h", p, f.t_first, f.meta, result, out));
     eg_next_window[p] = out;
     eg_next_meta[p] = result;
 
@@ -741,7 +755,9 @@ module rbp_top_tb;
           end else begin
             if (eg_out_last[p] !== 1'b1)
               fail($sformatf("egress port %0d second output beat has last %b", p, eg_out_last[p]));
-            if (eg_out_data[p] !== eg_next_window[p][1023:512] || eg_out_meta[p] !== eg_next_meta[p])
+            if (rbp_reference::unknown_bits({eg_out_meta[p], eg_out_data[p]}, {eg_next_meta[p], eg_next_window[p][1023:512]}) != 0)
+              fail($sformatf("egress port %0d second beat has unknown bits where the model expects defined values: expected meta %h data %h, seen meta %h data %h", p, eg_next_meta[p], eg_next_window[p][1023:512], eg_out_meta[p], eg_out_data[p]));
+            else if (eg_out_data[p] !== eg_next_window[p][1023:512] || eg_out_meta[p] !== eg_next_meta[p])
               fail($sformatf("egress port %0d second beat mismatch: expected meta %h data %h, seen meta %h data %h", p, eg_next_meta[p], eg_next_window[p][1023:512], eg_out_meta[p], eg_out_data[p]));
             eg_out_beat[p] = 0;
           end
@@ -1330,6 +1346,10 @@ module rbp_top_tb;
           item.kind = rbp_reference::chance(50) ? ITEM_LONE_LAST : ITEM_FIRST_ONLY;
         if (rbp_reference::chance(odd_percent))
           item.split = rbp_reference::random_range(1, 3);
+
+        // define every lane of a lone beat, because the partition pairs it with another frame's beat
+        if (item.kind != ITEM_FRAME)
+          item.window = rbp_reference::define_lanes(item.window);
         ig_send[p].push_back(item);
       end
   endtask
@@ -1345,6 +1365,10 @@ module rbp_top_tb;
           item.kind = rbp_reference::chance(50) ? ITEM_LONE_LAST : ITEM_FIRST_ONLY;
         if (rbp_reference::chance(odd_percent))
           item.split = rbp_reference::random_range(1, 3);
+
+        // define every lane of a lone beat, because the partition pairs it with another frame's beat
+        if (item.kind != ITEM_FRAME)
+          item.window = rbp_reference::define_lanes(item.window);
         eg_send[p].push_back(item);
       end
   endtask
@@ -2295,6 +2319,7 @@ module rbp_top_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rbp_reference::rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
+    rbp_reference::fill_state = 64'h2545_f491_4f6c_dd1d ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     for (int p = 0; p < 8; p++) begin
       ig_state[p] = -1;
       eg_state[p] = -1;
