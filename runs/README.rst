@@ -330,3 +330,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      -
      - groute_overflow.rst
+   * - partition IR fixes taken back one by one, both levels rebuilt and timed flat
+     - rbp_port, rbp_top
+     - final (flow report), flat timing
+     - +28.0 to +44.3 (partition), +30.2 to +37.3 (flat)
+     - 0
+     - +11.1 to +13.1 (partition), +11.7 to +13.1 (flat)
+     -
+     -
+     -
+     - port_ir.rst

@@ -135,9 +135,60 @@ setup target instead of 10 ps, which gave +44.3 ps.
      - +37.5 / +14.6
      - +36.7 / +12.5
 
-Flat timing was run on the last layouts only, since each rebuild replaced the previous
-netlists before it was timed, so the rule that no fix loses slack is shown here at the
-levels and not flat. On the final layout the partition's whole sign-off read 2.43 mV on
+Flat timing was run on the last layouts only at the time, since each rebuild replaced the
+previous netlists before it was timed.
+
+Flat timing around each fix
+---------------------------
+
+Before release 1.0 both levels were rebuilt three more times from the same synthesized
+netlists, at the same 8 layout threads, each with the partition's settings taken back to
+one step of the series (only ``flow/rbp_port.tcl`` changed: the row-end pairs left out,
+the M6 offset at 0.513 um, repair aiming 10 ps over), and each pair of final netlists was
+timed flat in ``func`` at SS and FF (``make flat-timing``). The last row is the release
+layout. Level figures are the flow's last report, flat figures the flat timing check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Partition setup / hold (ps)
+     - Block setup / hold (ps)
+     - Flat setup / hold (ps)
+   * - regular grid
+     - +28.0 / +11.8
+     - +31.0 / +15.2
+     - +31.4 / +11.8
+   * - with the row-end pairs
+     - +35.1 / +11.1
+     - +30.2 / +12.6
+     - +30.2 / +11.7
+   * - and the M6 pairs moved
+     - +27.9 / +13.1
+     - +33.6 / +13.9
+     - +37.3 / +13.1
+   * - and repair aiming 30 ps over the target
+     - +44.3 / +12.5
+     - +37.5 / +14.6
+     - +36.7 / +12.5
+
+The rows with the row-end pairs and with the M6 pairs moved equal the figures recorded
+when those layouts were first built. The regular-grid row does not: it was first built
+before the rest of this revision's flow was in place (+30.5 / +13.5 and +26.1 / +11.8 at
+the levels), and the difference was not traced.
+
+Measured this way, the rule that no fix loses slack was not kept at every step. The
+row-end pairs lost 1.2 ps of flat setup, 0.8 ps of the block's setup and 2.6 ps of its
+hold, and 0.7 ps of the partition's hold, and these were not won back before the next
+fix. Moving the M6 pairs gave the flat setup back with 5.9 ps to spare but lost 7.2 ps of
+the partition's setup, which the repair margin then won back. Against the regular grid,
+the release layout ends 16.3 ps ahead in the partition's setup, 0.7 ps ahead in its hold,
+6.5 ps ahead in the block's setup and 5.3 ps ahead flat, with flat hold 0.7 ps ahead, and
+0.6 ps behind in the block's own hold (+14.6 against +15.2 ps by the flow; +14.7 ps at
+sign-off). Against the step before it, the repair margin lost 0.6 ps of flat setup and
+hold. Every figure stays positive, and these small losses are listed, not fixed.
+
+On the final layout the partition's whole sign-off read 2.43 mV on
 VDD at ``clkbuf_5_9__f_clk`` (63.7, 111.5) and 2.15 mV on VSS at ``clkbuf_5_3__f_clk``
 (7.8, 91.3), 43% and 38% of the share. The remaining worst nodes are clock buffers of the
 partition's tree. They were not spread, and no further fix was made.
