@@ -275,6 +275,10 @@ RTL nets. A power tool that reads it onto the final netlists finds the ports and
 but not most of the combinational nets, which then take its default activity. The power figures above come from sign-off's own
 run of the same test and window, not from this file.
 
+A timing session that reads the constraints reports one unconstrained endpoint in every
+mode, the first stage of the reset synchronizer (``u_rst_sync.stage1_q``), whose path from
+``rst_n`` is bounded by ``set_max_delay`` alone, since the pin is asynchronous.
+
 Note that the timing views leave out paths inside the partitions. Chip timing that needs
 them reads the netlists and parasitics of both levels.
 

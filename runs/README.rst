@@ -340,3 +340,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      -
      - port_ir.rst
+   * - release 1.0 from a clean checkout, release bars
+     - rbp_port, rbp_top
+     - whole sign-off of both levels, project checks, views
+     - +49.1 and +36.8 (flat +36.7)
+     - 0
+     - +12.6 and +14.7 (flat +12.5)
+     - 6 and 13 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - release_1_0.rst
