@@ -97,7 +97,7 @@ Plan review
      - high
      - The wrapper gates the macro clock with its chip enable, and sign-off adds only the
        remainder for each macro type.
-     - not yet run (power and IR sign-off)
+     - power and IR checks of both levels' whole sign-off (Release 1.0, in Runs)
    * - B3
      - The SRAMs do not fit in the southern half (the area view of O1).
      - medium
