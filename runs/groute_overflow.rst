@@ -22,8 +22,13 @@ the spine edge. They cross both SRAM columns on M6, the only horizontal layer th
 come down at the pin edge. The sixth edge lies beside the VLAN map's pin edge (x = 31.35 um).
 
 In the block, the edges lie in the spine (y = 130.5 to 144.2 um), around the clock root at
-x = 259.9 to 314.6 um and at x = 476 um. Their nets are the spine's own signals; no clock
-net is among them.
+x = 259.9 to 314.6 um and at x = 476 um. No clock net is among them. Most are long two-pin
+nets that repair's buffers drive along the spine: table-bus response data from buffers at
+x = 300 to 330 um into slice 2's response registers at x = 238 to 248 um, nets of the
+configuration decoder between x = 230 and 300 um, and write data into slice 3's request
+registers at x = 481 to 488 um from buffers at x = 390 to 421 um. Slice 2's registers
+stand about 75 um from the logic that feeds them, west of the root, so their nets cross the
+root's area, where the spine is busiest.
 
 ::
 
@@ -71,7 +76,8 @@ The pruning-mask logic merges words from the pruning SRAMs at the west and east 
 the row with the RPF result from the middle column, so some of its nets must cross SRAM
 columns. The fix at the cause is in the arrangement: a column order that puts the RPF
 column beside a pair of pruning SRAMs, or a placement region that keeps the merge next to
-the RPF column and away from the spine edge, and in the block, spreading the spine's cells
-around the clock root. Both change the placed layouts of both
-levels and need a whole sign-off of each, so they are left for the revision after the
-release.
+the RPF column and away from the spine edge, and in the block, placing each table-bus
+slice's registers beside the logic that feeds them (a placement region for each slice), so
+that repair does not string long nets through the root's area. Both change the placed
+layouts of both levels and need a whole sign-off of each, so they are left for the
+revision after the release.
