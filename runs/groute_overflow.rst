@@ -81,3 +81,40 @@ slice's registers beside the logic that feeds them (a placement region for each 
 that repair does not string long nets through the root's area. Both change the placed
 layouts of both levels and need a whole sign-off of each, so they are left for the
 revision after the release.
+
+One arrangement tried after the release
+---------------------------------------
+
+To judge the partition's fix before the next revision, the partition alone was placed and
+globally routed once more (same netlist, 8 threads, not signed off) with the four pruning
+SRAMs side by side, so that the pruning-mask multiplexer reads all four from one channel:
+columns from west to east of pruning 2 and 3, pruning 0 and 1 (the two facing each other),
+RPF and way 0, way 1, and the VLAN map alone at the east edge. The floorplan sized the
+channels as 15.12, 11.23 and 7.78 um and placed 53.8% of the core outside the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 order
+     - Pruning SRAMs side by side
+   * - edges over, first global route
+     - 6
+     - 2
+   * - edges over, after the two repair rounds
+     - 4, then 7
+     - 9, then 11
+   * - setup after placement, after global route (ps)
+     - +31.1, +30.1
+     - +38.1, +37.2
+   * - hold after global route (ps)
+     - +11.9
+     - +12.0
+
+The crossing at the RPF pin edge is gone, and setup gains about 7 ps, but the edges left
+after repair move to the data edge (x = 65 to 87 um, the top four rows), where the repair
+rounds' hold buffers gather under the pins (in the top 5 um, 1,121 hold buffers against
+1,078, and 270 against 230 between x = 65 and 87 um; 2,653 against 2,530 in all), with one
+more edge at the VLAN map's pin edge beside the east edge. The order alone therefore does
+not clear the overflow: the next revision also needs room for those buffers under the data
+edge.
