@@ -118,3 +118,11 @@ rounds' hold buffers gather under the pins (in the top 5 um, 1,121 hold buffers 
 more edge at the VLAN map's pin edge beside the east edge. The order alone therefore does
 not clear the overflow: the next revision also needs room for those buffers under the data
 edge.
+
+A second try added two more rows left out under the data edge (four in place of two). The
+floorplan then grew the partition to 122.688 x 119.340 um (14,642 um2, over the goal of
+14,550 um2), so it cannot be adopted as it stands, but its global route ended with 3
+edges over after the repair rounds, none at the data edge (two at the RPF SRAM's top
+corner, one at pruning 0's), and setup of +46.5 ps and hold of +12.0 ps. Room for the
+repair buffers under the data edge within the same outline, for example a placement
+density limit in the top rows, is the next thing to judge at global route.
