@@ -126,3 +126,32 @@ edges over after the repair rounds, none at the data edge (two at the RPF SRAM's
 corner, one at pruning 0's), and setup of +46.5 ps and hold of +12.0 ps. Room for the
 repair buffers under the data edge within the same outline, for example a placement
 density limit in the top rows, is the next thing to judge at global route.
+
+A third try kept the outline and the pruning SRAMs side by side, and limited the cell
+density to 50% over the top 5 um during global placement only (a placement blockage with a
+density limit, taken away before detailed placement, whose checker counts the taps under it
+as misplaced). Placement used 53.9% of the core outside the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Side by side, density limit under the data edge
+   * - edges over: first global route, after repair rounds 1 and 2
+     - 6, 4, 7
+     - 0, 2, 1
+   * - setup and hold after global route (ps)
+     - +30.1, +11.9
+     - +50.3, +11.9
+   * - setup and hold by the flow's last report (ps)
+     - +44.3, +12.5
+     - +57.8, +11.7
+   * - router violations
+     - 0
+     - 0
+
+The first global route is clean, and the one edge left after repair lies in the pruning
+SRAMs' shared channel (x = 27.4 um, y = 15.4 um). Setup gains 13.5 ps and hold loses
+0.8 ps. Neither the partition's IR drop nor the block was run on this layout. It is the
+candidate for the next revision, together with a fix for the block's spine.
