@@ -155,3 +155,11 @@ The first global route is clean, and the one edge left after repair lies in the 
 SRAMs' shared channel (x = 27.4 um, y = 15.4 um). Setup gains 13.5 ps and hold loses
 0.8 ps. Neither the partition's IR drop nor the block was run on this layout. It is the
 candidate for the next revision, together with a fix for the block's spine.
+
+For the block, one try held each table-bus slice's registers in the spine beside its column
+of partitions (an inclusive placement region for each slice, from the layouts of release
+1.0 otherwise). The placer then moved about 700 other cells, the drop counters among them,
+out of the spine into the plain channel between partitions 0 and 1 (x = 130 to 150 um,
+y = 150 to 180 um), where the global route found up to 287% of what detailed routing can
+fill and stopped (GRT-0232). A region for the slices needs room kept in the spine for the
+logic that it displaces, or regions for the counters too.
