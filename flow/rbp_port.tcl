@@ -30,12 +30,14 @@ set pin_depth 0.4
 
 # SRAM columns from west to east, bottom slot first. A column faces east (MY)
 # or west (R0), and two columns that face each other share one pin channel.
+# The four pruning SRAMs stand side by side, so that the pruning-mask logic reads all four
+# from one channel and none of its nets crosses the RPF column beside the spine edge.
 set sram_columns {
   {MY u_prune2 u_prune3}
-  {R0 u_vmap}
+  {R0 u_prune0 u_prune1}
   {MY u_rpf u_way0}
   {R0 {} u_way1}
-  {MY u_prune0 u_prune1}
+  {MY u_vmap}
 }
 
 # data edge pins on M5 and M3, every second and third track
@@ -77,6 +79,9 @@ set stop_on_open_ends 1
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.60
 set place_pad 1
+# Global placement holds the cell density to 50% in the top 5 um, where repair's hold
+# buffers for the data-edge pins go later.
+set data_edge_density {5.0 50}
 # Sign-off wants a buffer between every switching port and its logic.
 set buffer_ports 1
 set port_buffer_cell BUFx2_ASAP7_75t_L
@@ -96,6 +101,11 @@ set setup_margin 30
 set hold_margin 12
 
 # global route
+# The incremental routes after repair left one edge over in the first arrangement that routed
+# clean at first; a route afresh of the repaired placement leaves none.
+set reroute_after_repair 1
+# Detailed routing starts only from a global route with no overflow.
+set stop_on_overflow 1
 # Over the SRAMs M6 is the only horizontal layer and carries no pins, so it keeps more of its tracks.
 set layer_adjustments {{M2-M5 0.25} {M6 0.10}}
 # The block's router reaches the M5 pins by vias from M6, so M6 is kept clear along the pin

@@ -52,8 +52,11 @@ set bump_edge_clearance 8.0
 set stop_on_open_ends 0
 # Fractional-drive cells crowd the routing, and DFFHQx4 has no scan twin.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
-set place_density 0.55
+# The spine's cells spread over more of the spine, and none stand under the M7 straps, whose
+# via stacks down to the rails leave few routing tracks there.
+set place_density 0.40
 set place_pad 1
+set strap_keepout {M7 0.0}
 set buffer_ports 1
 set port_buffer_cell BUFx2_ASAP7_75t_L
 
@@ -78,10 +81,17 @@ set register_delay_cell BUFx4f_ASAP7_75t_L
 set register_delay_buffers 5
 
 # timing repair, in ps
-set setup_margin 10
+# Repair aims 30 ps over the setup target. With the spine's cells spread, the paths from the
+# configuration input cfg_out_ready took hold buffers in the last repair round, and repair
+# aiming 10 ps over left the block at +10.2 ps and flat timing at +7.8 ps.
+set setup_margin 30
 set hold_margin 10
 
 # global route
+# A route afresh of the repaired block left more edges over than the incremental routes.
+set reroute_after_repair 0
+# Detailed routing starts only from a global route with no overflow.
+set stop_on_overflow 1
 set layer_adjustments {{M2-M7 0.25}}
 # Layers over the partitions closed to the block's wires, and the strip left open along the
 # partition edge in um, which is deeper than the pins on M3 and M5. The other layers are closed

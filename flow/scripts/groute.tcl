@@ -36,10 +36,26 @@ if {$level eq "partition"} {
   }
 }
 
-# Route on gcells, and stop on any overflow
+# Run one global route and count the gcell edges that it leaves over the adjusted capacity.
+# A route that finds none stores no markers and leaves the earlier route's in place, so those
+# go first.
+proc counted_route {label args} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  global_route {*}$args
+  set category [$block findMarkerCategory "Global route"]
+  set edges [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+  puts "route: $edges gcell edges over the adjusted capacity after $label"
+  return $edges
+}
+
+# Route on gcells
 file mkdir $::env(REPORT_DIR)
 set congestion [file join $::env(REPORT_DIR) [file tail $::env(STAGE_OUTPUT)]_congestion.rpt]
-global_route -congestion_report_file $congestion -verbose
+counted_route "the first global route" -congestion_report_file $congestion -verbose
 
 # Repair on the routed wires, twice, since the nets that the first round moves take new routes
 estimate_parasitics -global_routing
@@ -56,9 +72,20 @@ foreach round {1 2} {
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
   set_placement_padding -global -left 0 -right 0
-  global_route -end_incremental
+  set overflow_edges [counted_route "repair round $round" -end_incremental -congestion_report_file $congestion]
 }
 check_placement -verbose
+
+# Where a level asks for it, route the repaired placement afresh, since the incremental routes
+# keep the first route's detours around the cells that repair moved
+if {$reroute_after_repair} {
+  set overflow_edges [counted_route "the route afresh" -congestion_report_file $congestion -verbose]
+}
+
+# Detailed routing starts only from a global route with no overflow
+if {$overflow_edges > 0 && $stop_on_overflow} {
+  error "$overflow_edges gcell edges over the adjusted capacity before detailed routing"
+}
 
 # Check antennas on the global routes
 check_antennas
