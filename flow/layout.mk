@@ -94,12 +94,17 @@ $(PORT_BUILD)/7_groute.odb: $(PORT_BUILD)/6_cts.odb flow/scripts/groute.tcl
 $(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_groute.odb flow/scripts/route.tcl
 	$(call layout_stage,rbp_port,$<,route)
 
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/8_route.odb flow/scripts/finish.tcl
+# Repair on the extracted routed partition, against the functional mode's constraints, since
+# the detailed route's wires took up to 4.5 ps of the hold margin that global route left
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl $(PORT_FUNC_SDC)
+	$(call layout_stage,rbp_port,$<,eco,$(PORT_FUNC_SDC))
+
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_eco.odb flow/scripts/finish.tcl
 	$(call layout_stage,rbp_port,$<,finish)
 
 # Stage settings are private, so that a stage rebuilt for a later one keeps its own
-$(PORT_BUILD)/6_cts.odb $(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/final.odb: private export FAST_TIMING_LIBS = $(FAST_CELL_LIBS) $(SRAM_LIBS)
-$(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/8_route.odb $(PORT_BUILD)/final.odb: private export CLOCK_TREE_BUILT = 1
+$(PORT_BUILD)/6_cts.odb $(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/final.odb: private export FAST_TIMING_LIBS = $(FAST_CELL_LIBS) $(SRAM_LIBS)
+$(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/8_route.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/final.odb: private export CLOCK_TREE_BUILT = 1
 
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb flow/scripts/merge_gds.py
 	$(call merge_gds,rbp_port,$(SRAM_LEFS),$(CELL_GDS))

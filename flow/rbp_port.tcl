@@ -70,6 +70,9 @@ set strap_m6 {0.160 0.096 5.4 2.913}
 # stands just inside the row end.
 set row_end_reach 1.0
 set row_end_inset 0.1
+# A pair keeps this far from a regular pair: at 0.128 um the grid builder dropped the pair's
+# strap beside the regular one.
+set row_end_clearance 0.3
 set way_strap_m5 {0.12 0.072 1.35 0.60}
 set way_srams {u_way0 u_way1}
 

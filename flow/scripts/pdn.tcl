@@ -65,8 +65,8 @@ if {$level eq "partition"} {
       }
       for {set index $first} {$index <= $first + 3} {incr index} {
         set regular [expr {$core_low + $offset + $index * $pitch}]
-        if {$x < $regular + $pair + $spacing && $x + $pair + $spacing > $regular} {
-          set x [expr {$side eq "start" ? $regular + $pair + $spacing : $regular - $spacing - $pair}]
+        if {$x < $regular + $pair + $row_end_clearance && $x + $pair + $row_end_clearance > $regular} {
+          set x [expr {$side eq "start" ? $regular + $pair + $row_end_clearance : $regular - $row_end_clearance - $pair}]
         }
       }
       set near [lsearch -all -inline -real -exact $added $x]
@@ -180,5 +180,35 @@ if {$level eq "partition"} {
 }
 
 pdngen
+
+# The grid builder drops a strap that it can't fit, without a message: each row-end pair
+# must have kept both of its straps
+if {$level eq "partition" && [info exists row_end_reach]} {
+  lassign $strap_m5 width spacing pitch offset
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set centres [dict create]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [$wire getTechLayer] eq $m5} {
+          dict lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}] $net_name
+        }
+      }
+    }
+  }
+  foreach x $added {
+    set nets {}
+    foreach centre [list $x [expr {$x + $width + $spacing}]] {
+      set key [ord::microns_to_dbu $centre]
+      if {[dict exists $centres $key]} {
+        lappend nets {*}[dict get $centres $key]
+      }
+    }
+    if {[lsort -unique $nets] ne {VDD VSS}} {
+      error [format "the row-end pair at x = %.3f um kept only {%s}" $x [lsort -unique $nets]]
+    }
+  }
+  puts "power: every row-end pair kept both straps"
+}
 
 save_stage
