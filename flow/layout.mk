@@ -88,15 +88,15 @@ $(PORT_BUILD)/6_cts.odb: $(PORT_BUILD)/5_dplace.odb flow/scripts/cts.tcl
 	$(call layout_stage,rbp_port,$<,cts)
 
 # Global and detailed route, fill and the final netlist
-$(PORT_BUILD)/7_groute.odb: $(PORT_BUILD)/6_cts.odb flow/scripts/groute.tcl
+$(PORT_BUILD)/7_groute.odb: $(PORT_BUILD)/6_cts.odb flow/scripts/groute.tcl flow/scripts/pin_edge.tcl
 	$(call layout_stage,rbp_port,$<,groute)
 
-$(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_groute.odb flow/scripts/route.tcl
+$(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_groute.odb flow/scripts/route.tcl flow/scripts/pin_edge.tcl
 	$(call layout_stage,rbp_port,$<,route)
 
 # Repair on the extracted routed partition, against the functional mode's constraints, since
 # the detailed route's wires took up to 4.5 ps of the hold margin that global route left
-$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl $(PORT_FUNC_SDC)
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/pin_edge.tcl $(PORT_FUNC_SDC)
 	$(call layout_stage,rbp_port,$<,eco,$(PORT_FUNC_SDC))
 
 $(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_eco.odb flow/scripts/finish.tcl
@@ -170,15 +170,15 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_dplace.odb flow/scripts/cts.tcl flow/scri
 	$(call layout_stage,rbp_top,$<,cts)
 
 # Global and detailed route, fill and the final netlist
-$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/scripts/groute.tcl
+$(TOP_BUILD)/7_groute.odb: $(TOP_BUILD)/6_cts.odb flow/scripts/groute.tcl flow/scripts/pin_edge.tcl
 	$(call layout_stage,rbp_top,$<,groute)
 
-$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/scripts/route.tcl
+$(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/scripts/route.tcl flow/scripts/pin_edge.tcl
 	$(call layout_stage,rbp_top,$<,route)
 
 # Repair on the extracted routed design, against the functional mode's constraints, in which
 # scan_en is held and the paths that sign-off judges at the core clock are timed
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl $(TOP_FUNC_SDC)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/pin_edge.tcl $(TOP_FUNC_SDC)
 	$(call layout_stage,rbp_top,$<,eco,$(TOP_FUNC_SDC))
 
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb flow/scripts/finish.tcl

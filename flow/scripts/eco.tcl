@@ -1,6 +1,7 @@
 # Timing repair on the routed design
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] pin_edge.tcl]
 
 set_routing_layers -signal M2-[lindex $routing_layers 1] -clock M2-[lindex $routing_layers 1]
 set_dont_use $dont_use_cells
@@ -21,6 +22,11 @@ if {$buffer_ports} {
     }
   }
   puts "route: $count ports given a buffer"
+}
+
+# The partition's routes keep off its pin-edge strips here too, as in the route stages
+if {$level eq "partition"} {
+  add_pin_edge_strips
 }
 
 # Repair on the extracted wires, in two rounds, since the nets that a round moves are routed anew
@@ -52,6 +58,24 @@ foreach round {1 2} {
   check_placement -verbose
   set violations [file join $::env(REPORT_DIR) [file tail $::env(STAGE_OUTPUT)]_drc.rpt]
   detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer [lindex $routing_layers 1] -verbose 1
+}
+
+if {$level eq "partition"} {
+  remove_pin_edge_strips
+}
+
+# The design leaves this stage only without router violations
+set count 0
+set channel [open $violations]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr count
+  }
+}
+close $channel
+puts "route: $count router violations after the last detailed route"
+if {$count > 0} {
+  error "$count router violations after the last detailed route, listed in $violations"
 }
 
 save_stage

@@ -1,6 +1,7 @@
 # Global route and repair
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] pin_edge.tcl]
 
 set_routing_layers -signal M2-[lindex $routing_layers 1] -clock M2-[lindex $routing_layers 1]
 set_dont_use $dont_use_cells
@@ -26,14 +27,9 @@ if {$level eq "block"} {
 }
 
 # Keep the partition's own wires off a strip along its pin edges, where the block's router
-# lands its vias onto the pins
+# lands its vias onto the pins (taken away after detailed routing)
 if {$level eq "partition"} {
-  set die [$block getDieArea]
-  foreach {layer edge depth} $pin_edge_clearance {
-    set depth [ord::microns_to_dbu $depth]
-    set low [expr {$edge eq "south" ? [$die yMin] : [$die yMax] - $depth}]
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$die xMin] $low [$die xMax] [expr {$low + $depth}]
-  }
+  add_pin_edge_strips
 }
 
 # Run one global route and count the gcell edges that it leaves over the adjusted capacity.

@@ -1,6 +1,7 @@
 # Detailed route
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] pin_edge.tcl]
 
 set_routing_layers -signal M2-[lindex $routing_layers 1] -clock M2-[lindex $routing_layers 1]
 
@@ -11,11 +12,7 @@ detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_lay
 
 # Remove the partition's pin-edge strips, which only steer its own router
 if {$level eq "partition"} {
-  foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] ne "NULL"} {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
+  remove_pin_edge_strips
 }
 
 # Check antennas on the routed wires
