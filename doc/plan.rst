@@ -268,10 +268,14 @@ areas are goals in the levels' limits.
 
 Inside a partition (in R0) the data edge is north and the spine edge south. The SRAMs stand
 in two-high columns along the spine edge. From west to east, the pruning banks 2 and 3 face
-east and the VLAN map (84 um, both rows) faces west across the same channel. The RPF table,
-with way 0 above it, faces east, and way 1, above the pocket of the table bus node and BIST
-engine, faces west across the compare channel, so the two way SRAMs face each other across
-the compare logic. The pruning banks 0 and 1 face east into a channel at the east edge.
+east and the pruning banks 0 and 1 face west across the same channel, so that the
+pruning-mask logic reads all four banks from one channel. The RPF table, with way 0 above
+it, faces east, and way 1, above the pocket of the table bus node and BIST engine, faces
+west across the compare channel, so the two way SRAMs face each other across the compare
+logic. The VLAN map (84 um, both rows) faces east into a channel at the east edge. Release
+1.0 had the VLAN map in the second column and the pruning banks 0 and 1 at the east edge;
+the pruning-mask nets then crossed the RPF column beside the spine edge and overflowed the
+global route there (Global-route overflow before release 1.0, in Runs).
 
 A pin channel is sized for 0.9 vertical nets for each SRAM pin on 75% of its M3 and M5
 tracks, with a floor of 4 um, and the width left over is shared among the pin channels.
@@ -284,10 +288,10 @@ the width.
 
    * - Channel
      - Width (um)
-   * - pruning banks 2 and 3 to the VLAN map
-     - 14.688
+   * - pruning banks 2 and 3 to banks 0 and 1
+     - 15.12
    * - way compare
-     - 11.664
+     - 11.232
    * - east edge
      - 7.776
    * - each gap between columns that stand back to back
@@ -425,8 +429,12 @@ spot is cleared where the drop map shows it, each change followed by a timing ru
 local changes were made (Runs, partition IR drop):
 
 * A row that ends at the keep-out of an SRAM column, with no regular pair over the rows
-  within 1 um, gets a pair of M5 straps just inside its end. There are seven such pairs, at
-  x = 18.838, 28.964, 47.864, 69.166, 76.160, 95.060 and 116.362 um.
+  within 1 um, gets a pair of M5 straps just inside its end, at least 0.3 um from a regular
+  pair, since the grid builder drops a strap that stands nearer (it dropped the VDD strap of
+  the pair beside way 1 at 0.128 um, which made a 4.4 mV hot spot there in the first layout
+  of revision 1.1). The grid stage stops if a pair has lost a strap. In the revision 1.1
+  arrangement there are seven such pairs, at x = 18.838, 29.396, 69.598, 75.988, 95.060,
+  97.462 and 116.362 um.
 * The M6 straps start 2.913 um above the spine edge, so that the last pair stands 1.5 um
   below the top row, where the port buffers under the data edge draw the most current.
 

@@ -350,3 +350,43 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 14,524 and 145,334 (die)
      - release_1_0.rst
+   * - block placement tries for the spine's overflow (slice regions, densities, strap keep-out)
+     - rbp_top
+     - global route
+     - +12.6 to +38.6 (global route); -46.4 with slice regions (tree)
+     - 0
+     - +9.9 to +10.4
+     - from 87 down to 0 after the repair rounds
+     -
+     -
+     - groute_overflow.rst
+   * - partition IR on the new arrangement: a row-end pair that lost its VDD strap
+     - rbp_port
+     - power and IR sign-off checks, quick analysis
+     - +59.8 (flow)
+     - 0
+     - +11.8 (flow)
+     - 0 edges
+     -
+     -
+     - port_ir.rst
+   * - revision 1.1: pruning SRAMs side by side, density limit under the data edge, route afresh, row-end pairs kept whole, repair on the extracted route; block strap keep-out, density 0.40, repair 30 ps over
+     - rbp_port, rbp_top
+     - final (flow report), flat timing
+     - +46.8 and +54.5 (flat +52.6)
+     - 0
+     - +16.8 and +12.9 (flat +12.9)
+     - 0 and 0 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - groute_overflow.rst, port_ir.rst
+   * - revision 1.1: partition IR fixes taken back one by one, both levels rebuilt and timed flat
+     - rbp_port, rbp_top
+     - final (flow report), flat timing, quick IR
+     - +33.5 to +48.9 (partition), +17.8 to +58.6 (flat)
+     - 0
+     - +12.7 to +16.8 (partition), +12.6 to +12.9 (flat)
+     - partition 2, 2, 0; block 1, 0, 0 edges
+     -
+     -
+     - port_ir.rst

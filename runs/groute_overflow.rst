@@ -163,3 +163,126 @@ out of the spine into the plain channel between partitions 0 and 1 (x = 130 to 1
 y = 150 to 180 um), where the global route found up to 287% of what detailed routing can
 fill and stopped (GRT-0232). A region for the slices needs room kept in the spine for the
 logic that it displaces, or regions for the counters too.
+
+Revision 1.1: both levels cleared
+---------------------------------
+
+This revision adopts fixes at both levels and makes the global-route stage count the edges
+over after every route and stop before detailed routing while the last route leaves any
+(``stop_on_overflow``). The guard was seen to stop once: the block routed afresh after its
+repair rounds (below) ended with 5 edges, and the stage failed with
+``5 gcell edges over the adjusted capacity before detailed routing``. The count comes from
+the router's markers, which the stage clears before each route, since a route that finds
+no overflow stores none and leaves the earlier route's markers in place.
+
+Partition
+~~~~~~~~~
+
+The partition takes the third arrangement tried after release 1.0: the four pruning SRAMs
+side by side (columns from west to east: pruning 2 and 3, pruning 0 and 1, RPF and way 0,
+way 1 over the node pocket, and the VLAN map alone at the east edge) and the cell density
+held to 50% in the top 5 um during global placement. Its incremental routes after the two
+repair rounds still left an edge or two (first at x = 27.4 um, y = 15.4 um, in the pruning
+SRAMs' channel), so the stage routes the repaired placement afresh (``reroute_after_repair``),
+which left none on every layout of this arrangement that the revision adopted. The first
+column below is release 1.0; the second the first layout of the new arrangement; the third
+the revision's layout, with the row-end pair fix (Partition IR drop at the power virus, in
+Runs) and the repair stage on the extracted route, which comes after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - New arrangement, first layout
+     - Revision 1.1
+   * - edges over: first route, repair rounds 1 and 2, route afresh
+     - 6, 4, 7, (not run)
+     - 0, 2, 1, 0
+     - 1, 1, 1, 0
+   * - setup / hold after global route (ps)
+     - +30.1 / +11.9
+     - +49.1 / +11.1
+     - +39.6 / +10.4
+   * - setup / hold by the flow's last report (ps)
+     - +44.3 / +12.5
+     - +59.8 / +11.8
+     - +46.8 / +16.8
+   * - placed cells, share of the core outside the SRAMs
+     - 53.7%
+     - 53.9%
+     - 53.9%
+   * - router violations
+     - 0
+     - 0
+     - 0
+
+Routing afresh is not a cure in general: in the layouts of the IR series with the row-end
+pairs, the route afresh ended with 2 edges (Partition IR drop at the power virus, in Runs),
+and the stage would have stopped there.
+
+Block
+~~~~~
+
+The block's edges lie in the spine around its centre (x = 228 to 315 um) and at
+x = 475 um. Routing the repaired block afresh (18 edges) showed that they are not left over
+from the incremental routes. Their gcell columns repeat at 10.83 um, the pitch of the M7
+strap pairs: there each strap's via stacks down to the M2 rails take most of the
+horizontal and vertical tracks (horizontal capacity 9 to 17 against about 21 beside them;
+vertical 2 to 3), and the drop counters, configuration decoder and table-bus slices, placed
+at up to the placement density of 0.55 in the spine's centre, need those tracks for their
+pins and short nets. Each try below rebuilt the block from its floorplan with the release
+partition's views, at 4 threads, to the end of global route. Setup and hold are the flow's
+figures after global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block placement
+     - Edges over: first route, repair rounds 1 and 2, route afresh
+     - Setup / hold (ps)
+   * - release 1.0 (density 0.55)
+     - 17, 13 after the rounds, 18
+     - +30.6 / +10.9
+   * - each slice's registers held within 50 um of its column's spine pins
+     - 87 or more; setup -46.4 ps after the tree
+     - not routed further
+   * - density 0.40
+     - 9, 8, 5, 5
+     - +25.9 / +10.0
+   * - density 0.30
+     - 1, 1, 1, 5
+     - +12.6 / +10.0
+   * - density 0.40, padding 2 sites
+     - 1, 3, 1, 2
+     - +24.7 / +10.0
+   * - density 0.55, no cell under an M7 strap
+     - 1, 0, 0, 0
+     - +15.4 / +9.9
+   * - density 0.40, padding 2 sites, no cell under an M7 strap
+     - 0, 0, 0, 2
+     - +24.6 / +10.3
+   * - density 0.40, no cell under an M7 strap (adopted)
+     - 2, 0, 0, 5
+     - +38.6 / +10.4
+
+Regions for the table-bus slices broke the scan chain that runs through them (a shift path
+from slice 1 to slice 3 over 260 um) and crowded the spine elsewhere. A lower density alone
+left edges at the strap columns. Keeping cells from under the M7 straps during global
+placement (a placement blockage over each strap pair, taken away before detailed placement
+so that the taps under it stay legal) cleared the edges after the repair rounds in every
+try. Routing the repaired block afresh left more edges than the incremental routes, so the
+block keeps the incremental routes. With the new partition's views, density 0.55 and the
+keep-out left 2 edges after the repair rounds and stopped; density 0.40 and the keep-out
+left none (first route 2, rounds 1 and 0).
+
+The spread spine moved the configuration decoder's cells apart, and the paths from the
+input ``cfg_out_ready`` to ``u_cfg.send_data_q`` and ``u_cfg.out_data_q`` took hold buffers in
+the last repair round. With repair aiming 10 ps over the setup target the block ended at
++10.2 ps by the flow and flat timing at +7.8 ps, on that path. Repair now aims 30 ps over,
+as in the partition: the block ended at +46.0 / +12.5 ps by the flow and flat timing at
++43.1 / +11.8 ps.
+On the revision's final partition the block's global route left no edge after any route,
+its repair stage's detailed route no violation, and the block ends at +54.5 / +12.9 ps by
+the flow and flat timing at +52.6 / +12.9 ps (release 1.0: +37.5 / +14.6 and +36.7 /
++12.5 ps).

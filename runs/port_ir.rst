@@ -192,3 +192,118 @@ On the final layout the partition's whole sign-off read 2.43 mV on
 VDD at ``clkbuf_5_9__f_clk`` (63.7, 111.5) and 2.15 mV on VSS at ``clkbuf_5_3__f_clk``
 (7.8, 91.3), 43% and 38% of the share. The remaining worst nodes are clock buffers of the
 partition's tree. They were not spread, and no further fix was made.
+
+Revision 1.1: a dropped strap, and the series on the new arrangement
+-----------------------------------------------------------------------
+
+Revision 1.1 stands the four pruning SRAMs side by side and changes the block's placement
+(Global-route overflow before release 1.0, in Runs). Drops below marked quick are the
+router's own analysis (``make build/ir_map/port_routed/VDD.png``, a uniform activity scaled
+to 32 mW), which reads lower than sign-off: 3.55 mV where sign-off read 4.40 mV, and
+2.85 mV on release 1.0's partition, where sign-off read 2.43 mV.
+
+A hot spot from a dropped strap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hot spot before. Sign-off's IR check on the first layout of the new arrangement
+(``signoff run signoff/rbp_port.toml --only power,ir``, 31.9 mW) passed with 4.40 mV on VDD
+at ``clkbuf_1_0_0_clk`` (75.87, 62.37), 79% of the 5.6 mV share, and 2.62 mV on VSS at
+``rebuffer9459`` (58.455, 99.36); release 1.0 read 2.43 and 2.15 mV. The 16 nodes over
+3.5 mV all lay on the VDD rail at y = 62.37 um between x = 74.5 and 76.5 um, the row end
+beside way 1's pin keep-out (the rails end at x = 76.572 um), where the clock tree's BUFx12f
+now stood.
+
+Cause. The row-end pair planned there (VSS at x = 76.160 um, VDD at 76.352 um) kept only its
+VSS strap: the grid builder dropped the VDD strap, whose edge stood 0.128 um from the regular
+VSS strap at 76.600 um, without a message. That end's VDD rails reached no M5 strap nearer
+than x = 71.392 um. Release 1.0 had the same pair at the same place, with no large cell
+beside it, and no other pair lost a strap in either arrangement.
+
+Change. A row-end pair keeps 0.3 um from a regular pair (``row_end_clearance``), which puts
+this one at x = 75.988 and 76.180 um, and the grid stage checks after the grid builder that
+each row-end pair kept both straps, and stops otherwise. With the old clearance the stage
+stopped: ``the row-end pair at x = 76.160 um kept only {VSS}``.
+
+After. Quick drop on the revision's layout 2.67 mV on VDD and 2.49 mV on VSS, both at
+``clkbuf_4_10__f_clk`` (84.51, 29.43), against 3.55 and 2.67 mV before. Sign-off's figures
+are those of the release 1.1 run (Release 1.1, in Runs).
+
+Repair on the extracted route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the pair fixed, the partition's flow report read +56.2 / +7.3 ps: the extracted wires
+of the detailed route left the egress data inputs (``eg_in_data[415]`` to
+``u_egress.high_q[415]``) 4.7 ps under the 12 ps that global route's repair aims at. The
+partition now ends with the block's repair stage on the extracted route (``9_eco``, in the
+functional mode): hold was +5.2 ps there, 539 hold buffers took it to +16.5 ps, and the
+detailed route ended clean. The flow's last report reads +46.8 / +16.8 ps.
+
+Its first version routed the partition's repairs over the pin-edge strips, which the route
+stage takes away once it has routed: an M6 wire reached 118.624 um, within the 1 um strip
+under the data edge, and the abstract carried it. The block's router then left 6
+violations, two of them shorts between the wires onto ``eg_out_data[337]`` and
+``eg_out_data[340]`` of partitions 1 and 5 on M6, which sign-off's routing check failed
+(``signoff run signoff/rbp_top.toml --only placement,routing,power,slack``). The repair
+stage now puts the strips back while it routes, and stops when its last detailed route
+leaves any router violation; on that block it stopped with
+``6 router violations after the last detailed route``. The partition's highest M6
+obstruction in the abstract is now 117.728 um.
+
+The series on the new arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The series was built again on the new arrangement, with the pair fix and the repair stage in
+every step, from the same synthesized netlists: the regular grid (row-end pairs left out,
+M6 offset 0.513 um), then with the row-end pairs, then with the M6 pairs moved, which is the
+revision's layout. Each step rebuilt both levels and was timed flat in ``func``
+(``make flat-timing``), with the global-route stage's stop set aside for the first two so
+that they could be timed. Repair aims 30 ps over the setup target at both levels in every
+step. The first two steps ran at 4 threads and the third at 8; the same partition and the
+same block built at 4 and at 8 threads gave identical layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Partition setup / hold (ps)
+     - Block setup / hold (ps)
+     - Flat setup / hold (ps)
+     - Quick drop VDD / VSS (mV)
+     - Edges over before detailed routing, partition / block
+   * - regular grid
+     - +33.5 / +14.1
+     - +26.9 / +12.8
+     - +17.8 / +12.8
+     - 3.16 / 2.86
+     - 2 / 1
+   * - with the row-end pairs
+     - +48.9 / +12.7
+     - +52.5 / +12.6
+     - +58.6 / +12.6
+     - 2.30 / 2.32
+     - 2 / 0
+   * - and the M6 pairs moved (revision 1.1)
+     - +46.8 / +16.8
+     - +54.5 / +12.9
+     - +52.6 / +12.9
+     - 2.67 / 2.49
+     - 0 / 0
+
+Measured this way the rule that no fix loses slack is not kept. The row-end pairs gained
+15.4 ps of the partition's setup, 25.6 ps of the block's and 40.8 ps flat, and lost 1.4 ps of
+the partition's hold and 0.2 ps of the block's and of flat hold. Moving the M6 pairs gained
+4.1 ps of the partition's hold, 2.0 ps of the block's setup and 0.3 ps of the block's and
+flat hold, lost 2.1 ps of the partition's setup and 6.0 ps flat, and read 0.37 mV more on
+VDD by the quick analysis; it is the only step whose global routes ended clean at both
+levels, which the flow requires before detailed routing. These losses were not won back,
+and are listed. The block's and flat setup are set by the paths from the configuration
+input ``cfg_out_ready``, whose hold buffers follow the block's placement, which follows the
+partition's views, so every step of the partition moves them. Against the regular grid the
+revision's layout is ahead at every figure: partition +13.3 / +2.7 ps, block +27.6 /
++0.1 ps, flat +34.8 / +0.1 ps, and 0.49 / 0.37 mV lower by the quick analysis.
+
+An earlier build of the same series, without the repair stage and with the dropped strap
+still in the way in the two steps that have row-end pairs, read: regular grid +49.3 / +10.5,
++46.0 / +13.8, flat +38.3 / +11.1; with the row-end pairs +54.8 / +11.9, +63.7 / +14.4,
+flat +63.7 / +11.9 (quick drop 4.71 / 2.50 mV); with the M6 pairs moved +59.8 / +11.8,
++46.0 / +12.5, flat +43.1 / +11.8 (3.55 / 2.67 mV).
