@@ -262,8 +262,9 @@ out, and snapping to the 0.432 x 0.54 um grid gives the following outline.
    * - margins
      - 6 um north and south, 9.936 um west and 10.368 um east
 
-On this outline the partition places 4,373 um2 of standard cells, which is 53.7% of the
-core outside the macros and 74.0% with the macros counted (sign-off's figure). Both die
+On this outline the partition places 4,390 um2 of standard cells, which is 53.9% of the
+core outside the macros and 74.1% with the macros counted (release 1.1; release 1.0 placed
+4,373 um2, 53.7% and 74.0%). Both die
 areas are goals in the levels' limits.
 
 Inside a partition (in R0) the data edge is north and the spine edge south. The SRAMs stand
@@ -461,6 +462,11 @@ local changes were made (Runs, partition IR drop):
      - 2.43
      - 2.15
      - clock buffers of the partition's tree
+   * - revision 1.1 (pruning SRAMs side by side, row-end pairs kept whole), release 1.1
+       sign-off
+     - 2.40
+     - 2.52
+     - port buffers under the data edge, near x = 58 um
 
 With the regular straps alone, a second hot spot read 3.6 mV on VDD and 3.8 mV on VSS at a
 clock buffer on the row end beside way 1, at (75.0, 81.8) um, and 1.6 and 0.5 mV with the

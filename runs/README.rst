@@ -390,3 +390,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      -
      - port_ir.rst
+   * - release 1.1 from a clean checkout, release bars
+     - rbp_port, rbp_top
+     - whole sign-off of both levels, project checks, views
+     - +52.3 and +53.7 (flat +52.6)
+     - 0
+     - +16.4 and +12.8 (flat +12.9)
+     - 0 and 0 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - release_1_1.rst
