@@ -97,11 +97,15 @@ set clock_max_skew 30
 set clock_sink_cluster 24
 
 # timing repair, in ps
-# Repair aims 30 ps over the setup target, since the routed partition's worst paths, from the
-# ingress byte count, moved by 7 ps with each new grid's placement.
-set setup_margin 30
-# Flat timing reads hold inside a block a few ps worse than the block alone, so it keeps that much in hand.
-set hold_margin 12
+# Repair aims 45 ps over the setup target. At 30 ps over, the routed partition's worst paths
+# moved by up to 24 ps with each change of the grid's placement (the ingress byte count and
+# the header register), and moving the M6 pairs left +24.8 ps where the layout before it had
+# +49.1 ps. At 45 ps over the same layout ends at +55.4 ps.
+set setup_margin 45
+# Flat timing reads hold inside a block a few ps worse than the block alone, so it keeps that
+# much in hand. At 12 ps, the row-end pairs left the routed partition 1.4 ps under the regular
+# grid's +14.1 ps; at 15 ps it ends at +16.0 ps.
+set hold_margin 15
 
 # global route
 # The incremental routes after repair left one edge over in the first arrangement that routed

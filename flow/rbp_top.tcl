@@ -81,11 +81,15 @@ set register_delay_cell BUFx4f_ASAP7_75t_L
 set register_delay_buffers 5
 
 # timing repair, in ps
-# Repair aims 30 ps over the setup target. With the spine's cells spread, the paths from the
-# configuration input cfg_out_ready took hold buffers in the last repair round, and repair
-# aiming 10 ps over left the block at +10.2 ps and flat timing at +7.8 ps.
-set setup_margin 30
-set hold_margin 10
+# Repair aims 50 ps over the setup target and 14 ps over the hold target. With the spine's
+# cells spread, the paths from the configuration input cfg_out_ready took hold buffers in the
+# last repair round, and repair aiming 10 ps over left the block at +10.2 ps and flat timing at
+# +7.8 ps. The block's worst paths then follow the partition's views: the ingress inputs into
+# the partitions (ig_in*_valid, ig_in*_bytes) ended at +26.4 to +59.6 ps as the partition's
+# grid changed. Aiming 40 and 11 ps over left the block at +45.8 / +13.8 ps, under the
+# +46.5 / +13.9 ps of the grid before it; 50 and 14 ps over end at +59.6 / +16.8 ps.
+set setup_margin 50
+set hold_margin 14
 
 # global route
 # A route afresh of the repaired block left more edges over than the incremental routes.

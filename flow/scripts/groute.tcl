@@ -72,9 +72,10 @@ foreach round {1 2} {
 }
 check_placement -verbose
 
-# Where a level asks for it, route the repaired placement afresh, since the incremental routes
-# keep the first route's detours around the cells that repair moved
-if {$reroute_after_repair} {
+# Where a level asks for it and the repair rounds left edges over, route the repaired placement
+# afresh, since the incremental routes keep the first route's detours around the cells that
+# repair moved. A route afresh can also leave edges over where the incremental one left none.
+if {$reroute_after_repair && $overflow_edges > 0} {
   set overflow_edges [counted_route "the route afresh" -congestion_report_file $congestion -verbose]
 }
 
