@@ -400,3 +400,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 14,524 and 145,334 (die)
      - release_1_1.rst
+   * - revision 1.2: each partition IR fix's loss won back by the repair targets before the next fix, both levels rebuilt and timed flat
+     - rbp_port, rbp_top
+     - final (flow report), flat timing, quick IR
+     - +24.8 to +55.4 (partition), +32.8 to +63.8 (flat)
+     - 0
+     - +16.0 to +18.2 (partition), +13.8 to +16.2 (flat)
+     - partition 1, 0, 0, 0; block 1, 0, 0, 0 edges
+     -
+     - 11,296 and 120,195 (design, last step)
+     - port_ir.rst

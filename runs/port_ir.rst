@@ -307,3 +307,99 @@ still in the way in the two steps that have row-end pairs, read: regular grid +4
 +46.0 / +13.8, flat +38.3 / +11.1; with the row-end pairs +54.8 / +11.9, +63.7 / +14.4,
 flat +63.7 / +11.9 (quick drop 4.71 / 2.50 mV); with the M6 pairs moved +59.8 / +11.8,
 +46.0 / +12.5, flat +43.1 / +11.8 (3.55 / 2.67 mV).
+
+Revision 1.2: each loss won back before the next fix
+----------------------------------------------------
+
+Revision 1.1 kept the two fixes of the series above although each lost slack at one figure.
+Revision 1.2 wins each loss back by the repair targets before the next fix is taken, so that
+every figure after a fix is at least the figure before it. Each step rebuilt both levels from
+the same synthesized netlists and was timed flat in ``func`` (``make flat-timing
+FLAT_MODES=func``); partition and block figures are the flow's last report, flat figures the
+SS setup and FF hold of flat timing, and drops the quick analysis. The first two rows are
+those of the series above (session builds of revision 1.1's flow). The later rows were built
+in scratch checkouts of revision 1.1 with only the settings named changed, the first four rows
+at 4 threads and the last two at 8 (the last row's partition is the fifth row's), and the
+fourth to sixth rows with the partition's route afresh only where the repair rounds left
+edges over. That rule changes none of the first three rows: each partition there was routed
+afresh because its repair rounds had left edges over, and the block does not route afresh. Margins are the partition's
+and then the block's, setup / hold, in ps over the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Margins
+     - Partition setup / hold (ps)
+     - Block setup / hold (ps)
+     - Flat setup / hold (ps)
+     - Quick drop VDD / VSS (mV)
+     - Edges over before detailed routing, partition / block
+   * - regular grid
+     - 30 / 12, 30 / 10
+     - +33.5 / +14.1
+     - +26.9 / +12.8
+     - +17.8 / +12.8
+     - 3.16 / 2.86
+     - 2 / 1
+   * - fix 1: with the row-end pairs
+     - 30 / 12, 30 / 10
+     - +48.9 / **+12.7**
+     - +52.5 / **+12.6**
+     - +58.6 / **+12.6**
+     - 2.30 / 2.32
+     - 2 / 0
+   * - fix 1, hold won back
+     - 30 / 15, 30 / 11
+     - +49.1 / +16.0
+     - +46.5 / +13.9
+     - +46.5 / +13.9
+     - 2.25 / 2.30
+     - 1 / 1
+   * - fix 2: and the M6 pairs moved
+     - 30 / 15, 30 / 11
+     - **+24.8** / +18.2
+     - **+26.4** / +13.9
+     - **+32.8** / +13.9
+     - 2.60 / 2.47
+     - 0 / 0
+   * - fix 2, setup won back, first try
+     - 45 / 15, 40 / 11
+     - +55.4 / +16.2
+     - **+45.8** / **+13.8**
+     - +49.0 / **+13.8**
+     - 2.52 / 2.41
+     - 0 / 0
+   * - fix 2, setup and hold won back (revision 1.2)
+     - 45 / 15, 50 / 14
+     - +55.4 / +16.2
+     - +59.6 / +16.8
+     - +63.8 / +16.2
+     - 2.52 / 2.41
+     - 0 / 0
+
+Figures in bold are under the step that each fix started from: the regular grid for fix 1,
+and fix 1 with its hold won back for fix 2.
+
+- Fix 1, the row-end pairs, lost 1.4 ps of the partition's hold and 0.2 ps of the block's
+  and flat hold at the old margins. The partition's hold target 15 ps and the block's 11 ps
+  won it back: every figure of the third row is at or above the regular grid's.
+- Fix 2, moving the M6 pairs, then lost 24.3 ps of the partition's setup, 20.1 ps of the
+  block's and 13.7 ps flat: the routed partition's worst paths (the ingress byte count and
+  header register) and, through its views, the block's paths from the ingress inputs into the
+  partitions moved with the new placement. The partition's setup target of 45 ps won back the
+  partition and flat setup, but the block still missed the third row by 0.7 ps of setup
+  (``ig_in7_valid`` into ``u_port7`` at +45.8 ps, the partition view's setup arc and the input
+  buffer) and 0.1 ps of hold (a slice's ``req_target_q`` into a ``req_valid_q`` scan input,
+  +13.8 ps). The block's targets of 50 ps and 14 ps won both back. In the last row every
+  figure is at or above the third row's, and so above the regular grid's.
+- The drop: fix 1 took the quick drop from 3.16 / 2.86 to 2.25 / 2.30 mV. Fix 2 reads 0.27 /
+  0.11 mV more than fix 1 by the quick analysis; it is kept because it is the step whose
+  global routes end with no edge over at both levels, which detailed routing requires (the
+  third row ends with one edge at each level). Sign-off's figures for the last row are those
+  of the release 1.2 run (Release 1.2, in Runs).
+
+Cost of the wider margins, by the flow's design area in the last report (SRAMs and, at the
+block, the partitions' outlines included): the partition 11,274 um2 at the fourth row and
+11,296 um2 at the last (revision 1.1: 11,232 um2); the block 120,014 and 120,195 um2
+(revision 1.1: 120,024 um2), 171 um2 more of its own cells than the fourth row.
