@@ -263,7 +263,7 @@ out, and snapping to the 0.432 x 0.54 um grid gives the following outline.
      - 6 um north and south, 9.936 um west and 10.368 um east
 
 On this outline the partition places 4,390 um2 of standard cells, which is 53.9% of the
-core outside the macros and 74.1% with the macros counted (release 1.1; release 1.0 placed
+core outside the macros and 74.1% with the macros counted (releases 1.1 and 1.2; release 1.0 placed
 4,373 um2, 53.7% and 74.0%). Both die
 areas are goals in the levels' limits.
 
@@ -467,6 +467,13 @@ local changes were made (Runs, partition IR drop):
      - 2.40
      - 2.52
      - port buffers under the data edge, near x = 58 um
+   * - revision 1.2 (repair targets raised to win back the fixes' losses), release 1.2
+       sign-off
+     - 2.94
+     - 2.59
+     - VDD at a clock leaf buffer (BUFx12f) and a repair buffer (BUFx12f) on one rail
+       between regular straps, at (111.1, 88.8) um; VSS at the port buffers under the data
+       edge, near x = 58 um
 
 With the regular straps alone, a second hot spot read 3.6 mV on VDD and 3.8 mV on VSS at a
 clock buffer on the row end beside way 1, at (75.0, 81.8) um, and 1.6 and 0.5 mV with the

@@ -410,3 +410,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      - 11,296 and 120,195 (design, last step)
      - port_ir.rst
+   * - release 1.2 from a clean checkout, release bars
+     - rbp_port, rbp_top
+     - whole sign-off of both levels, project checks, views
+     - +61.9 and +56.8 (flat +63.8)
+     - 0
+     - +15.8 and +16.7 (flat +16.2)
+     - 0 and 0 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - release_1_2.rst

@@ -403,3 +403,21 @@ Cost of the wider margins, by the flow's design area in the last report (SRAMs a
 block, the partitions' outlines included): the partition 11,274 um2 at the fourth row and
 11,296 um2 at the last (revision 1.1: 11,232 um2); the block 120,014 and 120,195 um2
 (revision 1.1: 120,024 um2), 171 um2 more of its own cells than the fourth row.
+
+A hot spot that the win-back made (open)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's IR check in the release 1.2 run read 2.94 mV on VDD and 2.59 mV on VSS (52% and
+46% of the 5.6 mV share), against 2.40 and 2.52 mV in release 1.1. The VSS worst is where it
+was, at the port buffers under the data edge (58.2, 117.7). The VDD worst moved: of the 16
+nodes over 2.5 mV, 11 lie on the VDD rail at y = 88.83 um between x = 110.6 and 112.0 um and
+5 around the BUFx12f clock buffer ``clkbuf_4_4__f_clk`` at (25.8, 101.8) um. At the first
+spot the clock tree's leaf buffer
+``clkbuf_leaf_5_clk`` (BUFx12f, row below) and the repair buffer ``rebuffer4087``
+(BUFx12f in SLVT, row above) share the rail, 1.4 to 2.8 um from the VDD straps at x = 109.19
+and 114.59 um of the regular 5.4 um pitch. The repair buffer is one that the wider setup
+target placed. The quick analysis, with its uniform activity, does not show this spot (its
+worst is 2.52 mV at another clock buffer). No fix was made in this revision: the spot is
+inside the share, and a local fix (a pair of M5 straps placed beside large drivers after
+repair, or keeping repair's largest buffers off the rails of clock buffers) needs its own
+step of the series, with the no-loss rule, before the next release.

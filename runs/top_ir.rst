@@ -116,11 +116,19 @@ read 7.44 and 10.24 mV against sign-off's 8.00 and 10.42 mV.
      - 5.92 (0.85%)
      - 7.41 (1.06%)
      - ``u_port2`` (365.2, 212.1), ``u_port7`` (496.8, 58.7)
+   * - revision 1.2, routed (flow's analysis, release 1.2 build)
+     - 5.78
+     - 7.12
+     - ``u_port2`` (365.2, 212.1), ``u_port7`` (496.8, 58.7)
+   * - revision 1.2, release 1.2 whole sign-off
+     - 5.93 (0.85%)
+     - 7.43 (1.06%)
+     - ``u_port2`` (365.2, 212.1), ``u_port7`` (496.8, 58.7)
 
 The drop maps of the routed top are ``doc/images/rbp_top_drop_vdd_flow.png`` and
 ``rbp_top_drop_vss_flow.png`` from the flow's analysis, and ``rbp_top_drop_vdd.png`` and
 ``rbp_top_drop_vss.png`` from the whole sign-off's node voltages (each partition shows as
-the one node of its pins), drawn again from the release 1.1 build. Sign-off read 2 to 5%
+the one node of its pins), drawn again from the release 1.2 build. Sign-off read 2 to 5%
 above the flow's analysis. With the
 partition's 2.43 and 2.15 mV, the block reads 8.36 and 9.58 mV at the virus, and 10.45 and
 11.98 mV at 1.25 times its power, against 21 mV (``make ir-report``). The top's
