@@ -420,3 +420,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 14,524 and 145,334 (die)
      - release_1_2.rst
+   * - after release 1.2: clock buffers moved under the strap pairs, three tries (not adopted)
+     - rbp_port, rbp_top
+     - final (flow report), flat timing, quick IR, power and IR sign-off checks
+     - +43.6 to +53.4 (partition), +55.5 to +64.8 (flat)
+     - 0
+     - +16.9 to +17.5 (partition), +16.5 to +16.9 (flat)
+     - 0 and 0 edges
+     -
+     -
+     - port_ir.rst

@@ -421,3 +421,60 @@ worst is 2.52 mV at another clock buffer). No fix was made in this revision: the
 inside the share, and a local fix (a pair of M5 straps placed beside large drivers after
 repair, or keeping repair's largest buffers off the rails of clock buffers) needs its own
 step of the series, with the no-loss rule, before the next release.
+
+Tries after release 1.2: clock buffers under the strap pairs (not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the release, scratch checkouts of commit f0b93dc tried a local fix at the clock
+buffers: in the clock-tree stage, before legalization, each clock buffer moved to the nearest
+M5 strap pair (its centre between the VSS and VDD straps) and stayed fixed after
+legalization, so that its current reaches the grid without running along the rails. Both
+levels were rebuilt at 8 threads and timed flat in ``func``; sign-off's drop is
+``signoff run signoff/rbp_port.toml --only power,ir`` on each partition. The release row is
+the step that each try starts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Partition setup / hold (ps)
+     - Block setup / hold (ps)
+     - Flat setup / hold (ps)
+     - Quick drop VDD / VSS (mV)
+     - Sign-off drop VDD / VSS (mV)
+   * - release 1.2
+     - +55.4 / +16.2
+     - +59.6 / +16.8
+     - +63.8 / +16.2
+     - 2.52 / 2.41
+     - 2.94 / 2.59
+   * - 427 clock buffers moved to the nearest VDD strap of any length
+     - **+52.5** / +16.9
+     - +61.0 / +16.8
+     - +64.8 / +16.8
+     - 2.74 / 2.42
+     - 2.82 / 2.56
+   * - only to straps that run over the whole cell
+     - **+53.4** / +17.5
+     - **+52.0** / +16.9
+     - **+55.5** / +16.9
+     - 2.09 / 2.12
+     - 2.45 / **2.66**
+   * - and the partition's setup target at 55 ps
+     - **+43.6** / +17.2
+     - +61.0 / **+16.5**
+     - **+62.8** / +16.5
+     - 2.04 / 2.15
+     - not run
+
+The first try chose the nearest VDD strap of any length, so buffers beside the way SRAMs
+could go under a strap that stops at the SRAM; the second keeps to straps that cross the
+whole cell. With it, sign-off's VDD worst fell from 2.94 to 2.45 mV and moved back to the
+port buffers under the data edge, the clock-leaf spot gone; VSS rose from 2.59 to 2.66 mV at
+the same port buffers. Setup fell at every level (the partition's ingress paths, and the block's
+ingress inputs into the partitions), and a partition setup target of 55 ps did not
+win it back: the partition ended 9.8 ps lower than at 45 ps, which shows how far the routed
+result moves with each new placement. Global routes: 0 edges over before detailed routing
+at both levels in every try (the second try's partition after a route afresh). The fix is
+not adopted; it needs a win-back that holds every figure, for example repair on the routed
+partition aimed at the figure of the step before, before it can go into a release.
