@@ -96,10 +96,10 @@ $(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_groute.odb flow/scripts/route.tcl flo
 
 # Repair on the extracted routed partition, against the functional mode's constraints, since
 # the detailed route's wires took up to 4.5 ps of the hold margin that global route left
-$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/pin_edge.tcl $(PORT_FUNC_SDC)
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl flow/scripts/pin_edge.tcl $(PORT_FUNC_SDC)
 	$(call layout_stage,rbp_port,$<,eco,$(PORT_FUNC_SDC))
 
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_eco.odb flow/scripts/finish.tcl
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_eco.odb flow/scripts/finish.tcl flow/scripts/routed.tcl
 	$(call layout_stage,rbp_port,$<,finish)
 
 # Stage settings are private, so that a stage rebuilt for a later one keeps its own
@@ -178,15 +178,20 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/scripts/route.tcl flow/
 
 # Repair on the extracted routed design, against the functional mode's constraints, in which
 # scan_en is held and the paths that sign-off judges at the core clock are timed
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/pin_edge.tcl $(TOP_FUNC_SDC)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl flow/scripts/pin_edge.tcl $(TOP_FUNC_SDC)
 	$(call layout_stage,rbp_top,$<,eco,$(TOP_FUNC_SDC))
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_eco.odb flow/scripts/finish.tcl
+# Repair hold on the routed block under every mode's constraints, since the scan hops between
+# the block's own registers are not timed in the functional mode
+$(TOP_BUILD)/9_hold.odb: $(TOP_BUILD)/9_eco.odb flow/scripts/hold.tcl flow/scripts/routed.tcl flow/scripts/pin_edge.tcl $(TOP_SDC)
+	$(call layout_stage,rbp_top,$<,hold)
+
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/9_hold.odb flow/scripts/finish.tcl flow/scripts/routed.tcl
 	$(call layout_stage,rbp_top,$<,finish)
 
-TOP_CORNER_STAGES := $(addprefix $(TOP_BUILD)/,6_cts.odb 7_groute.odb 9_eco.odb final.odb)
+TOP_CORNER_STAGES := $(addprefix $(TOP_BUILD)/,6_cts.odb 7_groute.odb 9_eco.odb 9_hold.odb final.odb)
 $(TOP_CORNER_STAGES): private export FAST_TIMING_LIBS = $(FAST_CELL_LIBS) $(SRAM_LIBS) $(PORT_BUILD)/rbp_port_ff.lib
-$(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/final.odb: private export CLOCK_TREE_BUILT = 1
+$(TOP_BUILD)/7_groute.odb $(TOP_BUILD)/8_route.odb $(TOP_BUILD)/9_eco.odb $(TOP_BUILD)/9_hold.odb $(TOP_BUILD)/final.odb: private export CLOCK_TREE_BUILT = 1
 $(TOP_CORNER_STAGES): $(PORT_BUILD)/rbp_port_ff.lib
 
 # Merge the partitions' own layouts into the block

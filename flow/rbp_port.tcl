@@ -95,6 +95,13 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_sink_cluster 24
+# In the first round of repair on the routed partition, each clock buffer of the largest size
+# stands under the nearest M5 strap pair that runs over the whole cell (a pair's centre 0.096 um
+# left of its VDD strap's). At the virus these buffers draw 17 to 26 uW each, and one of them
+# midway between two pairs on a rail that a BUFx12f repair buffer shared read 2.94 mV at sign-off.
+# Moving every clock buffer there lost 4.8 ps of the partition's setup and 21 ps of the block's.
+set clock_buffers_under_straps {BUFx12f_ASAP7_75t_L}
+set strap_pair_half_pitch 96
 
 # timing repair, in ps
 # Repair aims 45 ps over the setup target. At 30 ps over, the routed partition's worst paths
@@ -106,6 +113,10 @@ set setup_margin 45
 # much in hand. At 12 ps, the row-end pairs left the routed partition 1.4 ps under the regular
 # grid's +14.1 ps; at 15 ps it ends at +16.0 ps.
 set hold_margin 15
+# The last round of repair on the routed partition, after the clock buffers moved, aims hold at
+# 17 ps: at 15 ps it left the partition at +15.3 ps, under the +16.2 ps before the move, and
+# aiming both rounds at 17 ps lost 1.6 ps of setup.
+set last_hold_margin 17
 
 # global route
 # The incremental routes after repair left one edge over in the first arrangement that routed

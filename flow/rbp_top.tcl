@@ -90,6 +90,13 @@ set register_delay_buffers 5
 # +46.5 / +13.9 ps of the grid before it; 50 and 14 ps over end at +59.6 / +16.8 ps.
 set setup_margin 50
 set hold_margin 14
+# The repair on the routed block aims setup at 66 ps, 2 ps over flat timing's figure before the
+# partition's largest clock buffers moved under the strap pairs: at 50 ps the block's own
+# counter paths ended at +61.8 ps, where flat timing read +63.8 ps before the move.
+set eco_setup_margin 66
+# A last repair on the routed block aims hold at 17 ps under every mode's constraints, where the
+# scan hops between the counters' registers ended at +16.7 ps against +16.8 ps before the move.
+set routed_hold_margin 17
 
 # global route
 # A route afresh of the repaired block left more edges over than the incremental routes.

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] pin_edge.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 set_routing_layers -signal M2-[lindex $routing_layers 1] -clock M2-[lindex $routing_layers 1]
 set_dont_use $dont_use_cells
@@ -29,53 +30,92 @@ if {$level eq "partition"} {
   add_pin_edge_strips
 }
 
+# Stand each clock buffer of the given cells under the nearest M5 strap pair that runs over the
+# whole cell, so that its current reaches the grid without running along the rails. A pair's
+# centre stands strap_pair_half_pitch (dbu) left of its VDD strap's centre. Returns the buffers
+# moved.
+proc stand_clock_buffers_under_straps {masters} {
+  global strap_pair_half_pitch
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set pair_centres {}
+  foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDX] >= [$box getDY]} {
+        continue
+      }
+      lappend pair_centres [list [expr {([$box xMin] + [$box xMax]) / 2 - $strap_pair_half_pitch}] [$box yMin] [$box yMax]]
+    }
+  }
+  set core [$block getCoreArea]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    lassign [$inst getLocation] x y
+    set centre [expr {$x + $width / 2}]
+    set best ""
+    foreach pair $pair_centres {
+      lassign $pair pair_centre low high
+      if {$low > $y || $high < $y + $height} {
+        continue
+      }
+      if {$best eq "" || abs($pair_centre - $centre) < abs($best - $centre)} {
+        set best $pair_centre
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set new_x [expr {int(round(($best - $width / 2 - [$core xMin]) / double($site_width))) * $site_width + [$core xMin]}]
+    if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || $new_x == $x} {
+      continue
+    }
+    $inst setLocation $new_x $y
+    lappend moved $inst
+  }
+  puts "route: [llength $moved] clock buffers ($masters) stood under [llength $pair_centres] strap pairs"
+  return $moved
+}
+
+# A level may aim the routed repair's setup, and the last round's hold, higher than the
+# earlier repairs
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+if {![info exists last_hold_margin]} {
+  set last_hold_margin $hold_margin
+}
+
 # Repair on the extracted wires, in two rounds, since the nets that a round moves are routed anew
 foreach round {1 2} {
   puts "route: repair round $round"
-
-  # Time the routed wires as extracted, each corner from the same file
-  # Keep the parasitics where the router left a net open, which the next route closes
-  extract_parasitics -allow_connection_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(STAGE_OUTPUT).spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_OUTPUT).spef
-  }
-  read_sdc $::env(SDC_FILE)
-  set_propagated_clock [all_clocks]
+  time_routed_wires
   report_worst_slack -max -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
 
-  # Repair the paths that miss, keeping the port buffers, and route again the nets that
-  # the repair touched
+  # Repair the paths that miss, keeping the port buffers
   global_route -start_incremental
-  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin
-  repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
-  set_placement_padding -global -left $place_pad -right $place_pad
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  global_route -end_incremental
-  check_placement -verbose
-  set violations [file join $::env(REPORT_DIR) [file tail $::env(STAGE_OUTPUT)]_drc.rpt]
-  detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer [lindex $routing_layers 1] -verbose 1
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
+  repair_timing -hold -skip_pin_swap -hold_margin [expr {$round == 2 ? $last_hold_margin : $hold_margin}]
+
+  # Where a level asks for it, the largest clock buffers move under the strap pairs in the
+  # first round, after the last repair of the clock tree, and stay there
+  set moved {}
+  if {$round == 1 && [info exists clock_buffers_under_straps]} {
+    set moved [stand_clock_buffers_under_straps $clock_buffers_under_straps]
+  }
+  set violations [route_repaired $moved]
 }
 
 if {$level eq "partition"} {
   remove_pin_edge_strips
 }
 
-# The design leaves this stage only without router violations
-set count 0
-set channel [open $violations]
-foreach line [split [read $channel] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr count
-  }
-}
-close $channel
-puts "route: $count router violations after the last detailed route"
-if {$count > 0} {
-  error "$count router violations after the last detailed route, listed in $violations"
-}
+stop_on_router_violations $violations
 
 save_stage

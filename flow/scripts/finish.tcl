@@ -1,6 +1,7 @@
 # Fill, final netlist and DEF
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 # Fill the gaps in the rows
 filler_placement $fill_cells
@@ -13,13 +14,7 @@ write_verilog -remove_cells $fill_cells $::env(STAGE_OUTPUT).v
 puts "saved $::env(STAGE_OUTPUT).v"
 
 # Report the extracted timing at each corner
-extract_parasitics -allow_connection_faults -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_OUTPUT).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_OUTPUT).spef
-}
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+time_routed_wires
 file mkdir $::env(REPORT_DIR)
 set report [file join $::env(REPORT_DIR) [file tail $::env(STAGE_OUTPUT)]_timing.rpt]
 report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -unique_paths_to_endpoint \
