@@ -430,3 +430,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      -
      - port_ir.rst
+   * - revision 1.3: the partition's BUFx12f clock buffers under the strap pairs in the routed repair, with the wins-back, seven layouts (the last adopted)
+     - rbp_port, rbp_top
+     - final (flow report), flat timing, quick IR, power and IR sign-off checks
+     - +50.6 to +59.2 (partition), +40.0 to +66.1 (flat)
+     - 0
+     - +15.3 to +17.2 (partition), +16.1 to +17.2 (flat)
+     - 0 and 0 edges
+     -
+     - 11,324 and 120,175 (design, last layout)
+     - port_ir.rst

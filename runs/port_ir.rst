@@ -478,3 +478,126 @@ result moves with each new placement. Global routes: 0 edges over before detaile
 at both levels in every try (the second try's partition after a route afresh). The fix is
 not adopted; it needs a win-back that holds every figure, for example repair on the routed
 partition aimed at the figure of the step before, before it can go into a release.
+
+Revision 1.3: the largest clock buffers under the strap pairs after the routed repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hot spots before (release 1.2, sign-off's drop at the virus): VDD 2.94 mV on the rail at
+y = 88.83 um between x = 110.6 and 112.0 um, where the BUFx12f clock leaf buffer
+``clkbuf_leaf_5_clk`` (18.5 uW at the virus) and the BUFx12f repair buffer ``rebuffer4087``
+(9.8 uW) share the rail midway between two strap pairs; 2.69 mV at the BUFx12f clock buffer
+``clkbuf_4_4__f_clk`` (25.8 uW) at (25.8, 101.8) um, 3.0 and 2.4 um from the pairs either
+side. Cause: the 36 BUFx12f clock buffers draw 17 to 26 uW each at the virus (the 382 BUFx4f
+leaf-cluster buffers 7 uW, the 9 BUFx8 9 uW, by sign-off's power check) and stand wherever
+the clock tree put them, up to 2.7 um along the rails from a pair. VSS 2.59 mV at the port
+buffers under the data edge (58.2, 117.7).
+
+Change (revision 1.3): in the first round of the partition's repair on the routed design, each
+BUFx12f clock buffer moves to the nearest M5 strap pair that runs over the whole cell and stays
+fixed there after legalization; the nets that the move touches are routed again in that round.
+The wins-back that hold every figure are in the same flow: the partition's last round of
+routed repair aims hold at 17 ps, the block's routed repair aims setup at 66 ps, and a new
+stage repairs the routed block's hold to 17 ps under every mode's constraints.
+
+Each row was built in a scratch checkout of commit eee10f7 that held release 1.2's build, with
+only the settings named changed, at 8 threads (the third and sixth rows at 4); every stage that
+the change does not reach gave byte-identical DEFs to release 1.2's. Both levels were timed
+flat in ``func``; figures are the flow's last report, flat timing's SS setup and FF hold, the
+quick analysis and, where run, sign-off's drop (``signoff run signoff/rbp_port.toml --only
+power,ir``). Every global route ended with no edge over before detailed routing, which the
+flow requires. Bold: under release 1.2's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Partition setup / hold (ps)
+     - Block setup / hold (ps)
+     - Flat setup / hold (ps)
+     - Quick drop VDD / VSS (mV)
+     - Sign-off drop VDD / VSS (mV)
+   * - release 1.2
+     - +55.4 / +16.2
+     - +59.6 / +16.8
+     - +63.8 / +16.2
+     - 2.52 / 2.41
+     - 2.94 / 2.59
+   * - every clock buffer moved in the routed repair (424 of 427)
+     - **+50.6** / **+16.1**
+     - **+38.5** / **+16.5**
+     - **+40.0** / **+16.1**
+     - 2.18 / 2.39
+     - not run
+   * - the 36 BUFx12f moved in the clock-tree stage, before repair
+     - **+51.6** / +16.7
+     - **+58.4** / +16.9
+     - **+63.2** / +16.7
+     - 1.90 / 2.16
+     - not run
+   * - the 36 BUFx12f moved in the routed repair
+     - +56.9 / **+15.3**
+     - +64.6 / **+16.7**
+     - +65.4 / +16.7
+     - 2.26 / 2.39
+     - 2.55 / 2.69
+   * - and both routed rounds aim hold at 17 ps
+     - **+53.8** / +17.1
+     - +60.1 / **+16.6**
+     - **+60.5** / +16.6
+     - 2.66 / 2.74
+     - not run
+   * - and the block's hold target 17 ps at every stage
+     - **+53.8** / +17.1
+     - **+57.5** / +19.9
+     - **+57.5** / +17.1
+     - 2.66 / 2.74
+     - not run
+   * - the 36 moved, the last routed round aims hold at 17 ps
+     - +59.2 / +17.2
+     - +61.8 / **+16.7**
+     - **+61.8** / +16.7
+     - 2.18 / 2.39
+     - 2.58 / 2.74
+   * - and the block's routed repair aims setup at 66 ps, then hold at 17 ps under every
+       mode (revision 1.3)
+     - +59.2 / +17.2
+     - +62.7 / +19.8
+     - +66.1 / +17.2
+     - 2.18 / 2.39
+     - 2.58 / 2.74
+
+- Moving every clock buffer after routing lost 4.8 ps of the partition's setup on the ingress
+  inputs (``ig_in_valid`` into ``head_bytes_q``) and, through the partition's views, 21 ps of
+  the block's (``ig_in7_valid`` into ``u_port7``): the leaf-cluster buffers' moves changed the
+  capture clock of the ingress registers, and legalization shifted the cells around 424 moves.
+- Moving only the 36 BUFx12f in the clock-tree stage lets placement repair and route the
+  partition anew; it lost 3.8 ps of the partition's setup.
+- Moving the 36 BUFx12f in the routed repair leaves every earlier stage as it was. Setup rose
+  at every level; hold fell at the partition's egress data inputs (``eg_in_data[332]`` into
+  ``high_q[332]``, +15.3 ps), whose capture clock moved by about a picosecond, and in the
+  block, whose placement changed with the partition's views (the scan hop from
+  ``count_q[39][2]`` into ``count_q[39][1]``, +16.7 ps).
+- Aiming both routed rounds' hold at 17 ps put hold buffers on the ingress paths in the first
+  round and lost 1.6 ps of the partition's setup against release 1.2 (3.1 ps against the row
+  above). Aiming only the last round, after the move, won the partition's hold back with its
+  setup (+59.2 / +17.2 ps). Its block ended with the counter paths (``count_q[15][1]`` into
+  ``count_q[15][31]``, 27 stages) at +61.8 ps, where flat timing had read +63.8 ps, and the
+  counters' scan hops at +16.7 ps, which the functional-mode repair does not time. The block's
+  routed repair aiming setup at 66 ps and the new hold stage under every mode (one endpoint
+  under 17 ps) won both back: in the last row every figure is above release 1.2's. The block's
+  worst setup paths are now the ingress byte inputs into the partitions (``ig_in7_bytes[4]``
+  into ``u_port7``, +62.7 ps); flat timing's are the counters' paths (+66.1 ps).
+- The drop: the clock spots are gone (``clkbuf_leaf_5_clk`` reads 1.46 mV and
+  ``clkbuf_4_4__f_clk`` 1.85 mV on VDD). Both rails' worst are now at the port buffers under
+  the data edge, (57.3 to 58.1, 117.7 to 118.0) um, midway between the strap pairs at 55.19 and
+  60.59 um: VDD 2.58 mV, VSS 2.74 mV, 0.15 mV over release 1.2's VSS there. The last round's
+  hold repair acts on the egress data inputs whose clock moved, and its hold buffers and the
+  legalization around them changed the port-buffer band; without the hold target (fourth
+  row) VSS read 2.69 mV. In the fifth and sixth rows legalization moved
+  ``clkbuf_4_3__f_clk`` 1.2 um off its pair, hence the quick analysis's 2.66 mV there.
+
+What stays open at the partition: the data edge's band of port buffers, now the worst of both
+rails (49% of the share), was not fixed. The egress pins stand on every second M5 track there,
+so no strap pair fits between the regular pairs without moving pins, which chip integration
+sees; keeping the routed hold buffers out of the top rows is the other way. Either needs its
+own step of the series.
