@@ -282,9 +282,10 @@ rows below are the faults found.
      - medium
      - None. As in B4, the floorplan check holds the standard-cell utilization outside
        the macros to 54% within one point, the limits carry only the die-area goals, and
-       the floorplan check reads 74.1% with the macros at placement (release 1.2, as in
-       release 1.1). Sign-off's placement check, on the final layout with the tree and
-       repair buffers, reads 78.1% (77.7% in release 1.1, 78.0% in release 1.0; an earlier
+       the floorplan check reads 74.1% with the macros at placement (release 1.3, as in
+       releases 1.1 and 1.2). Sign-off's placement check, on the final layout with the tree
+       and repair buffers, reads 78.3% (78.1% in release 1.2, 77.7% in release 1.1, 78.0%
+       in release 1.0; an earlier
        version of this row gave 74.0% as sign-off's figure, which was the floorplan
        check's).
      - ``make check-floorplan``, which reports both figures

@@ -88,14 +88,14 @@ parasitics gives the following, the same in every mode.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 464.5
-     - 56.9
+     - 469.9
+     - 62.0
    * - TT
-     - 362.6
-     - 44.2
+     - 365.5
+     - 46.8
    * - FF
-     - 310.0
-     - 40.0
+     - 311.8
+     - 41.4
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block. Hold it low for
 at least 4 cycles of a running ``clk``, since the block's registers reset synchronously
@@ -196,9 +196,9 @@ are cleared, so the tables must be written again.
 Power
 -----
 
-The block draws 270.20 mW at 0.7 V at the power virus, at 1.0625 GHz and the typical
-corner (each partition 32.30 mW, of which its SRAMs take 13.04 mW). The static drop at 1.25
-times that power is 11.10 mV on VDD and 12.52 mV on VSS, inside the block's 21 mV, with the
+The block draws 270.95 mW at 0.7 V at the power virus, at 1.0625 GHz and the typical
+corner (each partition 32.38 mW, of which its SRAMs take 13.04 mW). The static drop at 1.25
+times that power is 10.66 mV on VDD and 12.74 mV on VSS, inside the block's 21 mV, with the
 bumps below as the only sources. The SRAM figures rest on typical-only views and are
 estimates. The power and drop come from the sign-off runs of both levels and the IR report
 (``rbp_top_ir.rst``).
@@ -267,7 +267,7 @@ Hand-off views
 The Liberty views' setup and hold arcs already hold the 5% derates of the block's
 constraints, but their clock-to-output arcs are nominal. Derate the views' delay arcs in
 the chip's timing session as the block's constraints do, and leave their check arcs as
-they are. Derated so, the views agree with flat timing of the final netlists within 2.94 ps
+they are. Derated so, the views agree with flat timing of the final netlists within 2.86 ps
 at every corner (``make view-model-check``).
 
 The virus activity is written from the RTL, so it names the block's ports, registers and

@@ -438,6 +438,14 @@ local changes were made (Runs, partition IR drop):
   97.462 and 116.362 um.
 * The M6 straps start 2.913 um above the spine edge, so that the last pair stands 1.5 um
   below the top row, where the port buffers under the data edge draw the most current.
+* In the first round of the partition's repair on the routed design, each clock buffer of
+  the largest size (BUFx12f, 17 to 26 uW each at the virus, 36 of them) moves under the
+  nearest M5 strap pair that runs over the whole cell and stays fixed there, so that its
+  current reaches the grid without running along the rails. Moving it there after routing
+  changes only the nets that it touches; the last round of that repair aims hold at 17 ps,
+  the block's repair on the routed design aims setup at 66 ps, and a last stage repairs the
+  routed block's hold to 17 ps under every mode's constraints, which together won back what
+  the move cost (revision 1.3).
 
 .. list-table:: Partition drop at the power virus
    :header-rows: 1
@@ -474,6 +482,11 @@ local changes were made (Runs, partition IR drop):
      - VDD at a clock leaf buffer (BUFx12f) and a repair buffer (BUFx12f) on one rail
        between regular straps, at (111.1, 88.8) um; VSS at the port buffers under the data
        edge, near x = 58 um
+   * - revision 1.3 (the largest clock buffers under the strap pairs after routing),
+       release 1.3 sign-off
+     - 2.58
+     - 2.74
+     - port buffers under the data edge, near x = 58 um, on both rails
 
 With the regular straps alone, a second hot spot read 3.6 mV on VDD and 3.8 mV on VSS at a
 clock buffer on the row end beside way 1, at (75.0, 81.8) um, and 1.6 and 0.5 mV with the

@@ -440,3 +440,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      - 11,324 and 120,175 (design, last layout)
      - port_ir.rst
+   * - release 1.3 from a clean checkout, release bars
+     - rbp_port, rbp_top
+     - whole sign-off of both levels, project checks, views
+     - +64.4 and +60.9 (flat +66.1)
+     - 0
+     - +16.3 and +19.1 (flat +17.2)
+     - 0 and 0 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - release_1_3.rst

@@ -124,17 +124,27 @@ read 7.44 and 10.24 mV against sign-off's 8.00 and 10.42 mV.
      - 5.93 (0.85%)
      - 7.43 (1.06%)
      - ``u_port2`` (365.2, 212.1), ``u_port7`` (496.8, 58.7)
+   * - revision 1.3, routed (flow's analysis, release 1.3 build)
+     - 5.78
+     - 7.12
+     - ``u_port2`` (365.2, 212.1), ``u_port7`` (496.8, 58.7)
+   * - revision 1.3, release 1.3 whole sign-off
+     - 5.95 (0.85%)
+     - 7.45 (1.06%)
+     - ``u_port2`` (365.2, 212.1), ``u_port7`` (496.8, 58.7)
 
 The drop maps of the routed top are ``doc/images/rbp_top_drop_vdd_flow.png`` and
 ``rbp_top_drop_vss_flow.png`` from the flow's analysis, and ``rbp_top_drop_vdd.png`` and
 ``rbp_top_drop_vss.png`` from the whole sign-off's node voltages (each partition shows as
-the one node of its pins), drawn again from the release 1.2 build. Sign-off read 2 to 5%
-above the flow's analysis. With the
-partition's 2.43 and 2.15 mV, the block reads 8.36 and 9.58 mV at the virus, and 10.45 and
-11.98 mV at 1.25 times its power, against 21 mV (``make ir-report``). The top's
-own cells show no spot above about 5 mV in the flow's analysis. In sign-off's the top's own
-worst cell on VSS is a clock trunk buffer at the west edge (``clk_trunk_115896``, 6.89 mV at
-(5.6, 69.1) um), 45 um from the nearest VSS bumps, inside the share. No cluster of clock
+the one node of its pins), drawn again from the release 1.3 build. Sign-off read 2 to 5%
+above the flow's analysis. In release 1.3, with the
+partition's 2.58 and 2.74 mV, the block reads 8.53 and 10.19 mV at the virus, and 10.66 and
+12.74 mV at 1.25 times its power, against 21 mV (``make ir-report``; the first signed-off
+layout of this outline read 8.36 and 9.58 mV, and 10.45 and 11.98 mV). The top's
+own cells show no spot above about 5 mV in the flow's analysis. In release 1.3's sign-off the
+top's own worst cell on VSS is a clock trunk buffer at the west edge (``clk_trunk_115970``,
+6.88 mV at (5.6, 69.1) um; 6.89 mV in the first sign-off of this outline), 45 um from the
+nearest VSS bumps, inside the share. No cluster of clock
 buffers near the root stood out, and no local fix was made at the top. A power and IR run of the top alone on an earlier routed layout of this outline read
 only 3.05 and 3.08 mV, because the partitions' current was left out (11.5 mW) while no
 partition run of the same layout existed.
