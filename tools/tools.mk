@@ -6,6 +6,9 @@ SIM     ?= poppy
 EQCHECK ?= eqcheck
 
 TOOL_THREADS ?= 4
+
+# Procedures of the layout flow that use the router's own commands
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 TOOL_LIBS     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Synthesis of one level
