@@ -40,7 +40,7 @@ define layout_stage
 	  STAGE_INPUT=$(2) STAGE_OUTPUT=$(basename $@) REPORT_DIR=$(LAYOUT_BUILD)/$(1)/reports \
 	  $(PNR) -exit flow/scripts/$(3).tcl > $(LAYOUT_BUILD)/$(1)/logs/$(notdir $(basename $@)).log 2>&1 \
 	  || { tail -30 $(LAYOUT_BUILD)/$(1)/logs/$(notdir $(basename $@)).log; exit 1; }
-	@grep -h "^cells\|outline\|^core\|^utilization\|^worst slack\|^tns\|Final overflow\|^scan: [0-9]\|^power:\|^place:\|^clock:\|^route:" \
+	@grep -h "^cells\|outline\|^core\|^utilization\|^worst slack\|^tns\|Final overflow\|^scan: [0-9]\|^spares:\|^power:\|^place:\|^clock:\|^route:" \
 	  $(LAYOUT_BUILD)/$(1)/logs/$(notdir $(basename $@)).log || true
 endef
 
@@ -77,7 +77,11 @@ $(PORT_BUILD)/4_gplace.odb: $(PORT_BUILD)/3_pdn.odb flow/scripts/place.tcl
 	$(call layout_stage,rbp_port,$<,place)
 	$(call matched_constraints,rbp_port)
 
-$(PORT_BUILD)/4_stitch.odb: $(PORT_BUILD)/4_gplace.odb flow/scripts/scan_stitch.tcl
+# Spare groups after global placement, so that their flops join the chains by location
+$(PORT_BUILD)/4_spares.odb: $(PORT_BUILD)/4_gplace.odb flow/scripts/spares.tcl
+	$(call layout_stage,rbp_port,$<,spares)
+
+$(PORT_BUILD)/4_stitch.odb: $(PORT_BUILD)/4_spares.odb flow/scripts/scan_stitch.tcl
 	$(call layout_stage,rbp_port,$<,scan_stitch)
 
 $(PORT_BUILD)/5_dplace.odb: $(PORT_BUILD)/4_stitch.odb flow/scripts/detail_place.tcl
@@ -96,7 +100,7 @@ $(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_groute.odb flow/scripts/route.tcl flo
 
 # Repair on the extracted routed partition, against the functional mode's constraints, since
 # the detailed route's wires took up to 4.5 ps of the hold margin that global route left
-$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl flow/scripts/pin_edge.tcl $(PORT_FUNC_SDC)
+$(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl $(LAYOUT_HOOKS) flow/scripts/pin_edge.tcl $(PORT_FUNC_SDC)
 	$(call layout_stage,rbp_port,$<,eco,$(PORT_FUNC_SDC))
 
 $(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_eco.odb flow/scripts/finish.tcl flow/scripts/routed.tcl
@@ -159,7 +163,11 @@ $(TOP_BUILD)/4_gplace.odb: $(TOP_BUILD)/3_pdn.odb flow/scripts/place.tcl
 	$(call layout_stage,rbp_top,$<,place)
 	$(call matched_constraints,rbp_top)
 
-$(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/4_gplace.odb flow/scripts/scan_stitch.tcl
+# Spare groups after global placement, so that their flops join the chains by location
+$(TOP_BUILD)/4_spares.odb: $(TOP_BUILD)/4_gplace.odb flow/scripts/spares.tcl
+	$(call layout_stage,rbp_top,$<,spares)
+
+$(TOP_BUILD)/4_stitch.odb: $(TOP_BUILD)/4_spares.odb flow/scripts/scan_stitch.tcl
 	$(call layout_stage,rbp_top,$<,scan_stitch)
 
 $(TOP_BUILD)/5_dplace.odb: $(TOP_BUILD)/4_stitch.odb flow/scripts/detail_place.tcl
@@ -178,7 +186,7 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/scripts/route.tcl flow/
 
 # Repair on the extracted routed design, against the functional mode's constraints, in which
 # scan_en is held and the paths that sign-off judges at the core clock are timed
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl flow/scripts/pin_edge.tcl $(TOP_FUNC_SDC)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl $(LAYOUT_HOOKS) flow/scripts/pin_edge.tcl $(TOP_FUNC_SDC)
 	$(call layout_stage,rbp_top,$<,eco,$(TOP_FUNC_SDC))
 
 # Repair hold on the routed block under every mode's constraints, since the scan hops between
@@ -263,10 +271,10 @@ layout-ci: check-floorplan-port check-floorplan-bad
 check-floorplan: check-floorplan-port check-floorplan-top
 
 check-floorplan-port: $(PORT_BUILD)/5_dplace.odb
-	@$(call floorplan_check,rbp_port,$(PORT_BUILD)/5_dplace.def,$(SRAM_LEFS),$(PORT_BUILD)/logs/check_floorplan.log,$(PORT_BUILD)/4_gplace.def)
+	@$(call floorplan_check,rbp_port,$(PORT_BUILD)/5_dplace.def,$(SRAM_LEFS),$(PORT_BUILD)/logs/check_floorplan.log,$(PORT_BUILD)/4_spares.def)
 
 check-floorplan-top: $(TOP_BUILD)/5_dplace.odb
-	@$(call floorplan_check,rbp_top,$(TOP_BUILD)/5_dplace.def,$(SRAM_LEFS) $(PORT_BUILD)/rbp_port.lef,$(TOP_BUILD)/logs/check_floorplan.log,$(TOP_BUILD)/4_gplace.def)
+	@$(call floorplan_check,rbp_top,$(TOP_BUILD)/5_dplace.def,$(SRAM_LEFS) $(PORT_BUILD)/rbp_port.lef,$(TOP_BUILD)/logs/check_floorplan.log,$(TOP_BUILD)/4_spares.def)
 
 # Show the check failing on a partition with the faults that it must catch, and on a dense one.
 # Each must fail its utilization too: the first lies below 53%, the second above 55%.

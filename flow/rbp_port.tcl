@@ -56,6 +56,26 @@ set scan_chain_bits {0 7}
 set scan_row_pitch 5.4
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# spares for metal-only changes: each group holds these gates, whose inputs the group's own
+# ties hold (the tie-high those named high, the tie-low the rest and the flops' data), and two
+# scan flops of the core clock
+set spare_flavor _ASAP7_75t_L
+set spare_gates {INVx1 INVx1 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AOI22x1 XOR2x1}
+set spare_high_gates {NAND2x1 AND2x2 OAI21x1}
+set spare_ties {TIEHIx1 TIELOx1}
+set spare_flops {SDFHx1 SDFHx1}
+# A group stands on about six rows 1.7 um wide. At 3.3 um, a group at the foot of the 7 um pin
+# channel between the way SRAMs left gcell edges over capacity in the partition's global route.
+set spare_row_width 1.7
+# A lattice of 6 by 4 points over the core; points on an SRAM move to the nearest rows, and one
+# that lands within 12 um of another is dropped. Margins from the die's edges (W S E N) keep
+# the groups out of the spine edge's pin strip and the data edge's hold-buffer band.
+set spare_grid {20.4 29.6}
+set spare_min_spacing 12.0
+set spare_margins {0.5 2.0 0.5 6.0}
+set spare_reach 30.0
+set spare_min_groups 16
+
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
@@ -88,6 +108,8 @@ set data_edge_density {5.0 50}
 # Sign-off wants a buffer between every switching port and its logic.
 set buffer_ports 1
 set port_buffer_cell BUFx2_ASAP7_75t_L
+# The routed repair keeps the port buffers, so its first round sizes those on late paths itself
+set port_buffer_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 # clock tree
 set clock_wire_layer M5
@@ -117,6 +139,10 @@ set hold_margin 15
 # 17 ps: at 15 ps it left the partition at +15.3 ps, under the +16.2 ps before the move, and
 # aiming both rounds at 17 ps lost 1.6 ps of setup.
 set last_hold_margin 17
+# The routed repair aims setup at 70 ps. With the spare groups, 45 ps left the ingress data
+# paths at +56.0 ps at sign-off, under the +64.4 ps of release 1.3, and 60 ps left them at
+# +54.9 ps in the functional mode, where 70 ps leaves +65.1 ps.
+set eco_setup_margin 70
 
 # global route
 # The incremental routes after repair left one edge over in the first arrangement that routed

@@ -35,6 +35,31 @@ set scan_chain_bits {64 67}
 set scan_row_pitch 5.4
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# spares for metal-only changes: each group holds these gates, whose inputs the group's own
+# ties hold (the tie-high those named high, the tie-low the rest and the flops' data), and two
+# scan flops of the core clock
+set spare_flavor _ASAP7_75t_L
+set spare_gates {INVx1 INVx1 BUFx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AND2x2 OR2x2 AOI21x1 OAI21x1 AOI22x1 XOR2x1}
+set spare_high_gates {NAND2x1 AND2x2 OAI21x1}
+set spare_ties {TIEHIx1 TIELOx1}
+set spare_flops {SDFHx1 SDFHx1}
+# a group stands on three rows
+set spare_row_width 3.3
+# Evenly along the spine at about 45 um, 4 um below the trunk and the taps on its centre line,
+# and clear of the M7 straps like the other cells
+set spare_spine_pitch 45.0
+set spare_spine_offset 4.0
+set spare_margins {0.5 0.5 0.5 0.5}
+set spare_min_spacing 12.0
+set spare_reach 50.0
+set spare_min_groups 12
+# The TAP group stands at the channel's mouth between the TAP, the BIST control and the
+# configuration decoder, with flops of the TAP's kinds, and an inverter and a clock buffer for
+# moving the TCK registers to the falling edge
+set spare_tap_site {139.5 141.5}
+set spare_tap_flops {DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R}
+set spare_extra {INVx1 BUFx8}
+
 # power grid
 set rail_width 0.018
 set rail_pitch 0.54
@@ -59,6 +84,8 @@ set place_pad 1
 set strap_keepout {M7 0.0}
 set buffer_ports 1
 set port_buffer_cell BUFx2_ASAP7_75t_L
+# The routed repair keeps the port buffers, so its first round sizes those on late paths itself
+set port_buffer_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 # clock tree
 set clock_wire_layer M5

@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# Count the cells of the globally placed design, before any repair, where it is given
+# Count the cells of the globally placed design with its spares, before any repair, where it is given
 if {[info exists ::env(GPLACE_DEF)] && $::env(GPLACE_DEF) ne ""} {
   set cell_area 0.0
   set channel [open $::env(GPLACE_DEF)]

@@ -48,6 +48,7 @@ repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 
 # Recover the setup that hold buffers on shared paths took, keeping those buffers
 repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin
+keep_spare_masters
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -17,6 +17,7 @@ set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+keep_spare_masters
 detailed_placement
 optimize_mirroring
 set_placement_padding -global -left 0 -right 0

@@ -3,6 +3,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] pin_edge.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+# Procedures that use the router's own commands
+source $::env(LAYOUT_HOOKS)
 
 set_routing_layers -signal M2-[lindex $routing_layers 1] -clock M2-[lindex $routing_layers 1]
 set_dont_use $dont_use_cells
@@ -98,10 +100,17 @@ foreach round {1 2} {
   report_tns -digits 1
   report_worst_slack -min -digits 1
 
-  # Repair the paths that miss, keeping the port buffers
+  # Repair the paths that miss, keeping the port buffers. The first round takes out the hold
+  # buffers that late paths no longer need and sizes the port buffers itself.
+  set round_hold_margin [expr {$round == 2 ? $last_hold_margin : $hold_margin}]
   global_route -start_incremental
+  if {$round == 1 && [info exists port_buffer_sizes]} {
+    remove_spare_hold_buffers $eco_setup_margin $round_hold_margin
+    size_port_buffers $port_buffer_sizes $eco_setup_margin $round_hold_margin
+  }
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $eco_setup_margin
-  repair_timing -hold -skip_pin_swap -hold_margin [expr {$round == 2 ? $last_hold_margin : $hold_margin}]
+  repair_timing -hold -skip_pin_swap -hold_margin $round_hold_margin
+  keep_spare_masters
 
   # Where a level asks for it, the largest clock buffers move under the strap pairs in the
   # first round, after the last repair of the clock tree, and stay there

@@ -65,6 +65,7 @@ foreach round {1 2} {
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
   repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin
+  keep_spare_masters
   set_placement_padding -global -left $place_pad -right $place_pad
   detailed_placement
   set_placement_padding -global -left 0 -right 0

@@ -23,6 +23,7 @@ report_worst_slack -min -digits 1
 # Repair the hold of the paths under the target, then route again the nets that it touched
 global_route -start_incremental
 repair_timing -hold -skip_pin_swap -hold_margin $routed_hold_margin
+keep_spare_masters
 set violations [route_repaired]
 
 if {$level eq "partition"} {

@@ -47,6 +47,24 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(SETTINGS)
 set block [ord::get_db_block]
 
+# Give each core spare flop its own cell back after a repair, which swaps their threshold and
+# size. They cannot be dont_touch like the other spares, since the tree builder and the repair
+# of the scan enable's and clock's nets then stop at them.
+proc keep_spare_masters {} {
+  global spare_flavor
+  set restored 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] || ![regexp {^spare_g\d+_([A-Za-z0-9]+)_\d+$} [$inst getName] -> base]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne "$base$spare_flavor"} {
+      replace_cell [get_cells [$inst getName]] $base$spare_flavor
+      incr restored
+    }
+  }
+  puts "spares: $restored flops given their own cell back"
+}
+
 proc save_stage {} {
   write_db $::env(STAGE_OUTPUT).odb
   write_def $::env(STAGE_OUTPUT).def

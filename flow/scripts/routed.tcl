@@ -45,3 +45,46 @@ proc stop_on_router_violations {violations} {
     error "$count router violations after the last detailed route, listed in $violations"
   }
 }
+
+# Size each port buffer on a path under the setup target to the given cell that leaves the most
+# setup slack through it with its hold over the hold target, since the routed repair keeps the
+# port buffers as they are
+proc size_port_buffers {cells setup_target hold_target} {
+  set resized 0
+  foreach port [get_ports -filter "direction == input || direction == output"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [sta::is_clock_src [sta::get_port_pin $port]]} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set buffer [get_cells -of_objects $pin]
+      set master [get_property $buffer ref_name]
+      if {![string match BUF* $master] || [get_property $buffer is_hierarchical]
+          || [[sta::sta_to_db_inst $buffer] isDoNotTouch]} {
+        continue
+      }
+      set output [get_pins -of_objects $buffer -filter "direction == output"]
+      set slack [get_property $output slack_max]
+      if {$slack eq "INF" || $slack >= $setup_target} {
+        continue
+      }
+      set best [list $slack $master]
+      foreach cell $cells {
+        if {$cell eq $master} {
+          continue
+        }
+        replace_cell $buffer $cell
+        set trial [get_property $output slack_max]
+        set hold [get_property $output slack_min]
+        if {$trial > [lindex $best 0] && ($hold eq "INF" || $hold >= $hold_target)} {
+          set best [list $trial $cell]
+        }
+      }
+      replace_cell $buffer [lindex $best 1]
+      if {[lindex $best 1] ne $master} {
+        incr resized
+      }
+    }
+  }
+  puts "route: $resized port buffers resized for setup"
+}
