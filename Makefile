@@ -24,6 +24,7 @@ EQ_PLACED := build/rbp_port/4_stitch
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/bist_tap.mk
 include flow/doc_pictures.mk
 include flow/congestion.mk
@@ -91,7 +92,7 @@ checks-ci: port-place
 	@$(MAKE) --no-print-directory check-scan SCAN_DEF=build/rbp_port/5_dplace.def
 
 # Everything that CI runs, three steps at a time
-CI_STEPS := synth port-place check-floorplan-port check-floorplan-bad equivalence early check-bench checks-ci
+CI_STEPS := synth port-place check-floorplan-port check-floorplan-bad check-spares-bad equivalence early check-bench checks-ci
 
 # CI judges the top's early constraints without the partition's views, which only its routed
 # layout gives, so that it need not route the partition.
@@ -117,6 +118,7 @@ signoff-top: top-gds | signoff-port
 
 signoff-checks: port-gds top-gds | signoff-top
 	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	@$(MAKE) --no-print-directory check-spares check-spares-bad check-spares-bad-top SPARE_BAD_DB=build/rbp_port/final.odb
 	@$(MAKE) --no-print-directory check-xreset check-bench-4state check-bench-4state-cases
 	@$(MAKE) --no-print-directory check-vt VT_DESIGNS="build/rbp_port/final.def build/rbp_top/final.def"
 	@$(MAKE) --no-print-directory check-scan-final check-scan-cases check-bist-tap check-bump-sources
