@@ -11,6 +11,12 @@ TOOL_THREADS ?= 4
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
 TOOL_LIBS     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Router options and wiring check of a metal-only round on a routed layout. The router's own
+# antenna cure may add cells, so it is held to metal bridges, and check_wiring counts the
+# opens, dead ends and rings that the round leaves.
+PNR_METAL_ONLY_ROUTE_ARGS ?= -bridge_antennas
+PNR_WIRING_CHECK          ?= check_wiring -verbose
+
 # Synthesis of one level
 # The netlist is replaced only when it comes out different, so that layout starts again only then.
 build/%/synth.done: build/stamps/synth_%.sha
