@@ -29,6 +29,7 @@ include scripts/bist_tap.mk
 include flow/doc_pictures.mk
 include flow/congestion.mk
 include flow/ir.mk
+include flow/eco_trial.mk
 include scripts/views.mk
 include scripts/virus.mk
 include scripts/bench_4state.mk
