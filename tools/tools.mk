@@ -92,6 +92,10 @@ SIM_VERSION = $(shell $(SIM) --version 2>/dev/null)
 # Run a testbench: $(1) tops, $(2) status file, $(3) include folders
 sim_bench = $(SIM) sim $(addprefix --top ,$(1)) $(addprefix -I ,$(3)) --timescale 1ns/1ps --threads $(SIM_THREADS) --status $(2) --status-ended
 
+# Options of a netlist run, with the kit's cell models at zero delay
+# The build is held to the run's threads, since it takes every core otherwise.
+sim_netlist = -nospecify --build-threads $(SIM_THREADS)
+
 # Options of the window: $(1) SAIF, $(2) scope, $(3) start, $(4) end
 sim_window = --activity $(1) --activity-scope $(2) --activity-from $(3) -timeout $(4)
 
