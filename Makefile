@@ -132,6 +132,7 @@ VIEWS := build/views
 
 views: port-gds port-views top-gds top-views virus-activity
 	@mkdir -p $(VIEWS)
+	@$(MAKE) --no-print-directory virus-activity-netlist virus-activity-netlist-cases
 	@cp build/rbp_top/rbp_top.lef build/rbp_top/rbp_top_ss.lib build/rbp_top/rbp_top_tt.lib build/rbp_top/rbp_top_ff.lib $(VIEWS)/
 	@cp build/rbp_top/bumps.csv $(VIEWS)/rbp_top_bumps.csv
 	@test -f $(IR_REPORT) || { echo "views: no IR report in $(IR_REPORT), which make signoff writes"; exit 1; }

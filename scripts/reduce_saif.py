@@ -2,8 +2,11 @@
 """SAIF reduction for test cases"""
 
 # Usage: reduce_saif.py SOURCE TARGET [cut]
+#        reduce_saif.py SOURCE TARGET strip-nets|strip-cells PARTITION
 # Keeps the block's clock and bits 0 to 3 of each partition's ig_in_data and eg_out_data.
-# With 'cut', the file ends inside the fifth partition.
+# With 'cut', the file ends inside the fifth partition. The strip modes keep the file whole but
+# for one partition's nets whose names the tools made (_123_, net45), or for every instance
+# below that partition.
 
 import re
 import sys
@@ -11,6 +14,34 @@ import sys
 source, target = sys.argv[1], sys.argv[2]
 cut = len(sys.argv) > 3 and sys.argv[3] == "cut"
 kept_bits = re.compile(r"\((ig_in_data|eg_out_data)\\\[[0-3]\\\] ")
+
+# Drop part of one partition
+if len(sys.argv) > 4 and sys.argv[3] in ("strip-nets", "strip-cells"):
+    mode, partition = sys.argv[3], sys.argv[4]
+    made_up = re.compile(r"\s*\((_\d+_|net\d+) \(")
+    stack = []
+    dropped = 0
+    with open(target, "w") as output:
+        for line in open(source):
+            item = line.strip()
+            if item.startswith("(INSTANCE"):
+                stack.append(item.split()[1])
+            elif item == "(NET":
+                stack.append("NET")
+            below = len(stack) > 3 and stack[2] == partition and stack[3] != "NET"
+            if item == ")" and stack:
+                stack.pop()
+            if mode == "strip-cells" and below:
+                dropped += item.startswith("(INSTANCE") and len(stack) == 4
+                continue
+            if mode == "strip-nets" and stack[2:] == [partition, "NET"] and made_up.match(line):
+                dropped += 1
+                continue
+            output.write(line)
+    if dropped == 0:
+        sys.exit(f"reduce saif: nothing of partition {partition} to drop in {source}")
+    print(f"reduce saif: {dropped} {mode[6:]} of {partition} dropped")
+    sys.exit(0)
 
 
 def kept(stack):

@@ -163,6 +163,97 @@ class Reader:
             nets[name] = counts
 
 
+DECLARATION = re.compile(r"\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?((?:\\\S+|\w+)(?:\s*,\s*(?:\\\S+|\w+))*)\s*;\s*")
+DECLARATION_START = re.compile(r"\s*(input|output|inout|wire|reg|tri|wand|wor|supply0|supply1)\b")
+MODULE = re.compile(r"\s*module\s+(\w+)")
+INSTANCE = re.compile(r"\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+PIN = re.compile(r"\.(\w+)\s*\(")
+
+
+def read_netlists(paths):
+    """Give the nets and the instances of every module of some netlist files"""
+    modules = {}
+    for path in paths:
+        try:
+            lines = open(path, encoding="ascii").read().split("\n")
+        except (OSError, UnicodeDecodeError) as error:
+            fail(f"cannot read the netlist {path}: {getattr(error, 'strerror', None) or error}")
+        module = None
+        statement = None
+        for number, line in enumerate(lines, 1):
+            if module is None:
+                found = MODULE.match(line)
+                if found:
+                    module = modules.setdefault(found.group(1), {"nets": set(), "instances": []})
+                continue
+
+            # Gather an instance's pins up to the end of its statement
+            text = line
+            if statement is None:
+                found = INSTANCE.match(line)
+                if found:
+                    statement = [found.group(1), found.group(2).replace("\\", ""), ""]
+                    text = line[found.end() - 1:]
+            if statement is not None:
+                if line.strip() == "endmodule":
+                    fail(f"{path}:{number}: the instance {statement[1]} has no end")
+                statement[2] += " " + text
+                if line.rstrip().endswith(");"):
+                    module["instances"].append((statement[0], statement[1], PIN.findall(statement[2])))
+                    statement = None
+                continue
+
+            if line.strip() == "endmodule":
+                module = None
+                continue
+            if DECLARATION_START.match(line):
+                found = DECLARATION.fullmatch(line)
+                if not found:
+                    fail(f"{path}:{number}: unparsed declaration: {line.strip()[:80]}")
+                kind, left, right, names = found.groups()
+                for name in re.split(r"\s*,\s*", names):
+                    name = name.replace("\\", "")
+                    if left is None:
+                        module["nets"].add(name)
+                    else:
+                        low, high = sorted((int(left), int(right)))
+                        module["nets"].update(f"{name}[{bit}]" for bit in range(low, high + 1))
+        if module is not None:
+            fail(f"{path}: the last module has no endmodule, so the file is cut off")
+    return modules
+
+
+def count_named(reader, modules, top, scope, duration):
+    """Count the nets and cell pins of every instance of the netlists below the block, and those
+    that the file names"""
+    rows = []
+    pending = [(top, scope)]
+    while pending:
+        module, path = pending.pop(0)
+        nets = modules[module]["nets"]
+        recorded = reader.nets.get(path, {})
+        named = [recorded[name] for name in nets if name in recorded]
+        unknown = sum(1 for counts in named if counts.get("TX", 0) >= duration)
+        pins = 0
+        named_pins = 0
+        for child, name, child_pins in modules[module]["instances"]:
+            if child in modules:
+                pending.append((child, path + (name,)))
+                continue
+
+            # A bus pin of a macro is named bit by bit
+            cell = {re.sub(r"\[\d+\]$", "", net) for net in reader.nets.get(path + (name,), {})}
+            pins += len(child_pins)
+            named_pins += sum(1 for pin in child_pins if pin in cell)
+        rows.append({"path": path, "module": module, "nets": len(nets), "named": len(named),
+                     "unknown": unknown, "pins": pins, "named_pins": named_pins})
+    return rows
+
+
+def share(part, whole):
+    return 100.0 * part / whole if whole else 0.0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that a SAIF file covers the virus window")
     parser.add_argument("--saif", required=True)
@@ -176,6 +267,11 @@ def main():
     parser.add_argument("--macro", default="u_macro", help="instance of the SRAM macro in its wrapper")
     parser.add_argument("--clock-tolerance", type=float, default=0.01,
                         help="largest relative difference of the clock's toggles from two per period")
+    parser.add_argument("--netlist", nargs="+", help="netlist files of the block, whose nets the file must name")
+    parser.add_argument("--netlist-top", help="module of the block in the netlists")
+    parser.add_argument("--min-named", type=float, default=99.0,
+                        help="least share in percent of the netlists' nets and cell pins that the file names, "
+                             "in every instance and in all")
     arguments = parser.parse_args()
 
     window_ps = (arguments.end_ns - arguments.start_ns) * 1000.0
@@ -260,12 +356,50 @@ def main():
     # Report how often each SRAM's clock runs
     rates = {}
     for path, nets in reader.nets.items():
-        if path[:len(scope)] == scope and path[-1] == arguments.macro and arguments.clock in nets:
-            cycles = duration_ps / period_ps
-            rates.setdefault(path[-2], []).append(nets[arguments.clock]["TC"] / 2.0 / cycles)
+        if path[:len(scope)] != scope or arguments.clock not in nets:
+            continue
+        # A flat netlist names the macro after its wrapper, as in u_way0.u_macro
+        if path[-1] == arguments.macro:
+            sram = path[-2]
+        elif path[-1].endswith("." + arguments.macro):
+            sram = path[-1][:-len(arguments.macro) - 1]
+        else:
+            continue
+        cycles = duration_ps / period_ps
+        rates.setdefault(sram, []).append(nets[arguments.clock]["TC"] / 2.0 / cycles)
     for name in sorted(rates):
         values = rates[name]
         print(f"virus check: {name} clock runs in {min(values):.1%} to {max(values):.1%} of cycles over {len(values)} partitions")
+
+    # Count the netlists' nets and cell pins that the file names, each partition copy on its own
+    if arguments.netlist:
+        if not arguments.netlist_top:
+            fail("give --netlist-top with --netlist")
+        modules = read_netlists(arguments.netlist)
+        if arguments.netlist_top not in modules:
+            fail(f"no module {arguments.netlist_top} in {', '.join(arguments.netlist)}")
+        rows = count_named(reader, modules, arguments.netlist_top, scope, duration)
+        for row in rows:
+            where = f"{divider.join(row['path'])} ({row['module']})"
+            print(f"virus check: {where}: {row['named']} of {row['nets']} nets named "
+                  f"({share(row['named'], row['nets']):.2f}%), {row['named_pins']} of {row['pins']} cell pins "
+                  f"({share(row['named_pins'], row['pins']):.2f}%), {row['unknown']} nets unknown for the whole window")
+            if share(row["named"], row["nets"]) < arguments.min_named:
+                failures.append(f"{divider.join(row['path'])} names {share(row['named'], row['nets']):.2f}% "
+                                f"of the nets of {row['module']}, below {arguments.min_named:g}%")
+            if share(row["named_pins"], row["pins"]) < arguments.min_named:
+                failures.append(f"{divider.join(row['path'])} names {share(row['named_pins'], row['pins']):.2f}% "
+                                f"of the cell pins of {row['module']}, below {arguments.min_named:g}%")
+
+        # Hold the whole block to the same bound
+        for kind, part, whole in (("nets", "named", "nets"), ("cell pins", "named_pins", "pins")):
+            part = sum(row[part] for row in rows)
+            whole = sum(row[whole] for row in rows)
+            print(f"virus check: netlists: {part} of {whole} {kind} named over {len(rows)} instances "
+                  f"({share(part, whole):.2f}%), at least {arguments.min_named:g}% required")
+            if share(part, whole) < arguments.min_named:
+                failures.append(f"the file names {share(part, whole):.2f}% of the netlists' {whole} {kind}, "
+                                f"below {arguments.min_named:g}%")
 
     for failure in failures:
         print(f"virus check: {failure}")
