@@ -217,15 +217,44 @@ read_spef $::env(MODEL_TOP_SPEF)
 foreach name [lsort $block_names] {
   read_spef -path $name $::env(MODEL_BLOCK_SPEF)
 }
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "cannot read the annotation report: [string trim $annotation]"
+# An output with no net (a spare gate's) has no wire to annotate
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set section {}
+set listed [dict create full 0 part 0]
+set found [dict create]
+set unannotated 0
+set partial 0
+set open_outputs 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set section full
+    dict set found full $count
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set section part
+    dict set found part $count
+  } elseif {[string trim $line] eq ""} {
+    continue
+  } elseif {$section eq "" || [llength [set pin [get_pins -quiet [string trim $line]]]] != 1} {
+    fail "cannot read the annotation report at: [string trim $line]"
+  } else {
+    dict incr listed $section
+    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+      incr open_outputs
+    } elseif {$section eq "full"} {
+      incr unannotated
+    } else {
+      incr partial
+    }
+  }
+}
+if {![dict exists $found full] || ![dict exists $found part]
+    || [dict get $found full] != [dict get $listed full] || [dict get $found part] != [dict get $listed part]} {
+  fail "cannot read the annotation report: [string range [string trim $annotation] 0 200]"
 }
 if {$unannotated || $partial} {
   fail "parasitics do not annotate $unannotated drivers fully and $partial in part"
 }
-progress "linked $::env(MODEL_TOP) with [llength $block_names] instances of $::env(MODEL_BLOCK), every driver annotated"
+progress "linked $::env(MODEL_TOP) with [llength $block_names] instances of $::env(MODEL_BLOCK), every driver annotated but $open_outputs outputs without a net (spare gates)"
 
 # Time as the views were written
 # The views hold test_mode at 0 as the flow mode that wrote them, and the partitions' SRAMs take
