@@ -282,10 +282,10 @@ rows below are the faults found.
      - medium
      - None. As in B4, the floorplan check holds the standard-cell utilization outside
        the macros to 54% within one point, the limits carry only the die-area goals, and
-       the floorplan check reads 74.1% with the macros at placement (release 1.3, as in
-       releases 1.1 and 1.2). Sign-off's placement check, on the final layout with the tree
-       and repair buffers, reads 78.3% (78.1% in release 1.2, 77.7% in release 1.1, 78.0%
-       in release 1.0; an earlier
+       the floorplan check reads 74.4% with the macros and the spares at placement (release
+       1.4; 74.1% in releases 1.1 to 1.3). Sign-off's placement check, on the final layout
+       with the tree and repair buffers, reads 78.6% (78.3% in release 1.3, 78.1% in release
+       1.2, 77.7% in release 1.1, 78.0% in release 1.0; an earlier
        version of this row gave 74.0% as sign-off's figure, which was the floorplan
        check's).
      - ``make check-floorplan``, which reports both figures
@@ -298,3 +298,61 @@ rows below are the faults found.
        bump.
      - the bump map that the top's power grid stage writes (``build/rbp_top/bumps.csv``)
        and Design plan, Power
+
+Review of the ECO provision
+---------------------------
+
+The spare cells of release 1.4 (Design plan, ECO provision) were reviewed, given the
+requirements and the revised plan, against the budgets, the modes and the sign-off checks.
+Utilization, the SLVT share, the IR shares and the cell limits held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - An ECO that moves a register's function to a spare flop leaves the old cell under the
+       register's RTL name. Equivalence pairs registers by name, the crossing exceptions on
+       ``u_bist.request_q`` match no path, and the spare's path is unconstrained. Moving
+       the BIST request alone to the falling edge stops the result load, so the TAP reads
+       0000 for 0002, and the 11 TCK registers of the BIST control must move with the
+       TAP's 4 instruction-register bits.
+     - high
+     - An ECO that changes a register's edge or logic rewires that register's own cell.
+       The TAP group holds an extra inverter and a clock buffer sized for every TCK
+       register's clock pin, instead of eight flops of each kind.
+     - the next metal-only ECO, with sign-off's frozen, equivalence, exception and
+       crossing checks and ``make check-bist-tap``; the trial round drives the buffer from
+       the inverter and reports the clock slew (ECO trial)
+   * - E2
+     - A plain spare flop that an ECO takes onto the core clock fails the scan rule, no
+       metal change can give it scan pins, and its load lands on a leaf that the tree
+       never balanced.
+     - high
+     - Each group in a partition and along the spine holds two scan flops on the ``clk``
+       tree, with ``scan_en`` as enable and data tied low, placed before stitching so
+       that they join the chains by location. The chains stay balanced within one flop.
+       The TAP group stays unscanned.
+     - ``make check-floorplan`` (chain balance), ``make check-scan-final`` (all 68 chains
+       on the final netlists) and ``make check-spares``
+   * - E3
+     - No stage reads names, so a name rule cannot protect spares, and the tree builder
+       stops on a dont_touch flop.
+     - medium
+     - Spare gates, buffers and ties are dont_touch and FIRM. The core spare flops stay
+       free, and each repair stage gives them back their own cell, since repair swaps their
+       threshold and size. The spare check counts every spare by master on the final
+       layout.
+     - ``make check-spares`` and its bad cases (``make check-spares-bad``, in CI)
+   * - E4
+     - One group at each column tap and one between them gives 7 groups, 66 um apart,
+       leaves the spine's east end 55 um from a group and takes the tap buffers' places.
+     - low
+     - At least 12 groups evenly along the spine at about 45 um, 4 um off the centre line
+       that holds the taps and the trunk.
+     - the spare report's farthest-cell distance at each level (``make check-spares``)

@@ -88,14 +88,14 @@ parasitics gives the following, the same in every mode.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 469.9
-     - 62.0
+     - 467.6
+     - 53.7
    * - TT
-     - 365.5
-     - 46.8
+     - 368.4
+     - 44.9
    * - FF
-     - 311.8
-     - 41.4
+     - 315.8
+     - 41.7
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block. Hold it low for
 at least 4 cycles of a running ``clk``, since the block's registers reset synchronously
@@ -155,21 +155,23 @@ so some chains invert. Each partition's chains are alike.
    * - Chains
      - Flops
      - From ``scan_in`` to ``scan_out``
-   * - 8P (P = 0 to 7)
-     - 746
-     - straight
-   * - 8P+1 to 8P+7
-     - 747
+   * - 8P, 8P+2 and 8P+5 (P = 0 to 7)
+     - 751
      - inverted
+   * - 8P+1, 8P+3, 8P+4, 8P+6 and 8P+7
+     - 752
+     - straight
    * - 64, 65, 66
-     - 721
+     - 727
      - inverted
    * - 67
-     - 722
+     - 728
      - straight
 
-These figures come from ``make check-scan-final``, which shifts a pattern through all 68
-chains of the final netlists.
+The lengths come from the floorplan check of the release layouts and ``make
+check-scan-final``, which shifts a pattern through all 68 chains of the final netlists. They
+count the spare flops, two in each spare group (ECO provision). Each flop inverts, so a chain
+of odd length inverts.
 
 Memory BIST is started and read through the TAP. Load MBIST_START (0b1000) and update its
 bit at 1, then load MBIST_STATUS (0b1001) and capture until bit 0 (busy) is 0 and bit 1
@@ -196,9 +198,9 @@ are cleared, so the tables must be written again.
 Power
 -----
 
-The block draws 270.95 mW at 0.7 V at the power virus, at 1.0625 GHz and the typical
-corner (each partition 32.38 mW, of which its SRAMs take 13.04 mW). The static drop at 1.25
-times that power is 10.66 mV on VDD and 12.74 mV on VSS, inside the block's 21 mV, with the
+The block draws 270.71 mW at 0.7 V at the power virus, at 1.0625 GHz and the typical
+corner (each partition 32.39 mW, of which its SRAMs take 13.04 mW). The static drop at 1.25
+times that power is 10.48 mV on VDD and 12.47 mV on VSS, inside the block's 21 mV, with the
 bumps below as the only sources. The SRAM figures rest on typical-only views and are
 estimates. The power and drop come from the sign-off runs of both levels and the IR report
 (``rbp_top_ir.rst``).
@@ -225,6 +227,47 @@ offset below from the chip's bump grid, or the bumps will miss the block's M9 st
 
 Each bump is taken as a 16 um pad on the M9 straps under it. M8 and M9 carry power only,
 and the block's signals use M1 to M7.
+
+ECO provision
+-------------
+
+Both levels carry spare cells for a fix in metal and vias alone (Design plan, ECO
+provision). Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an
+OR2x2, an AOI21x1, an OAI21x1, an AOI22x1 and an XOR2x1 in LVT, with their inputs on the
+group's own TIEHIx1 and TIELOx1 and their outputs open, and two SDFHx1 scan flops on the
+``clk`` tree, whose data input is the group's tie-low and whose scan pins are on the chains.
+Cells are named ``spare_gNN_CELL_I`` for group NN, and the TAP group's ``spare_tap_CELL_I``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Where
+     - Farthest cell from a group
+   * - partition
+     - 19 (342 cells)
+     - a 6 by 4 lattice over the core, moved off the SRAMs onto the nearest rows
+     - 26.62 um, against 30 um
+   * - top
+     - 12 (216 cells) and the TAP group (22 cells)
+     - along the spine at 44.9 um, 4 um below its centre line; the TAP group at the mouth
+       of the channel between partitions 0 and 1
+     - 36.42 um in the spine, against 50 um
+
+The TAP group's flops (two DFFHQNx1 and two DFFASRHQNx1) have their clock and data tied
+low and are not scanned. Its extra INVx1 (``spare_tap_INVx1_2``) and BUFx8
+(``spare_tap_BUFx8_0``) are there to clock the TAP's instruction register and the BIST
+control's TCK registers from the falling edge, which is the first ECO planned. The BUFx8
+drives the 15 clock pins of that ECO at 37.5 ps of slew at the slow corner, by estimate, but
+not all 75 TCK registers within the 60 ps clock-slew limit (ECO trial, in Runs).
+
+A metal-only ECO may rewire any spare and any existing cell's pins on the signal layers
+(M2 to M6 in a partition, M2 to M7 at the top) and their vias. It keeps every cell, tap and
+fill cell with the same master in the same place, and it never touches the supply straps,
+M8 or M9. A register whose edge or logic changes keeps its own cell, which is rewired, so
+that the constraints that name it stay true. ``flow/scripts/eco_trial.tcl`` is a scripted
+round of this kind, and its trial is recorded in Runs, ECO trial.
 
 Hand-off views
 --------------
@@ -263,17 +306,42 @@ Hand-off views
    * - ``rbp_top_virus.saif``, ``rbp_top_virus.txt``
      - the activity of the power virus: SAIF of the block in the testbench over the
        workload test's window, and the window with the two simulator commands that write it
+   * - ``rbp_top_virus_netlist.saif``, ``rbp_top_virus_netlist.txt``
+     - the same activity from the final netlists of both levels, and its window with the
+       commands that write it
 
 The Liberty views' setup and hold arcs already hold the 5% derates of the block's
 constraints, but their clock-to-output arcs are nominal. Derate the views' delay arcs in
 the chip's timing session as the block's constraints do, and leave their check arcs as
-they are. Derated so, the views agree with flat timing of the final netlists within 2.86 ps
+they are. Derated so, the views agree with flat timing of the final netlists within 2.33 ps
 at every corner (``make view-model-check``).
 
-The virus activity is written from the RTL, so it names the block's ports, registers and
-RTL nets. A power tool that reads it onto the final netlists finds the ports and registers
-but not most of the combinational nets, which then take its default activity. The power figures above come from sign-off's own
-run of the same test and window, not from this file.
+The RTL activity file names the block's ports, registers and RTL nets. A power tool that
+reads it onto the final netlists finds the ports and registers but not most of the
+combinational nets, which then take its default activity. For power on the netlists, use
+``rbp_top_virus_netlist.saif`` instead. It comes from the same testbench, test and window,
+run on the final netlists with the SRAM models and the kit's cell models at zero delay, and
+it names every net of both netlists and every pin of their cells, each partition under its
+own instance (``u_port0`` to ``u_port7``). ``make views`` requires the netlist run to pass
+the test with the RTL run's window, and the file to name at least 99% of the nets and of the
+cell pins of every instance. Entries 1 to 3 of each partition's descriptor queue, which the
+workload never reaches because its outputs are always ready, and the TAP's shift registers,
+which it never loads, stay unknown for the whole window, with the logic that they drive
+(1,083 nets in each partition and 151 at the top in release 1.4). The power figures above
+come from sign-off's own run of the same test and window, not from either file.
+
+The file escapes the dots and dollar signs in instance names. The SAIF reader of OpenSTA
+3.1.0 looks an instance up with its escapes, so it misses the flops and SRAMs whose names
+hold these characters, and on release 1.3's netlists it annotated 989,479 of the block's
+1,253,345 pins. For that reader, remove every escape but those of the brackets first, and
+every pin is annotated:
+
+.. code-block:: sh
+
+   sed -e 's/\\\([^][]\)/\1/g' rbp_top_virus_netlist.saif > rbp_top_virus_sta.saif
+
+Then read it with ``read_saif -scope rbp_top_tb/dut`` after linking ``rbp_top`` from both
+netlists.
 
 A timing session that reads the constraints reports one unconstrained endpoint in every
 mode, the first stage of the reset synchronizer (``u_rst_sync.stage1_q``), whose path from
@@ -285,6 +353,9 @@ them reads the netlists and parasitics of both levels.
 Known weaknesses
 ----------------
 
+* The TAP group's BUFx8 can clock the 15 TCK registers of the planned falling-edge ECO, but
+  no single buffer drives all 75 TCK registers within the 60 ps clock-slew limit. A change
+  that moves every TCK register must drive the root of the TCK tree instead.
 * The TAP updates its instruction and data registers on the rising edge of TCK that leaves
   Update-IR or Update-DR, half a period later than IEEE 1149.1 gives. Chip-level test
   sequences that depend on the exact update edge must allow for it.
@@ -292,6 +363,8 @@ Known weaknesses
   of the block's pins must go through the chip's own boundary scan.
 * A neighbor that never sends the second beat of a started frame delays a BIST run until it
   does.
+* The netlist activity comes from a simulation without delays, so it holds no glitches, and
+  a power tool that reads it reports no glitch power.
 * The SRAM figures (power, timing and drop) rest on typical-only views and are estimates.
   DRC ran on the windows that sign-off draws, and LVS traces metal and vias to the cells'
   pins, since the kit has no LVS deck.

@@ -487,6 +487,10 @@ local changes were made (Runs, partition IR drop):
      - 2.58
      - 2.74
      - port buffers under the data edge, near x = 58 um, on both rails
+   * - revision 1.4 (spare groups), release 1.4 sign-off
+     - 2.43
+     - 2.53
+     - port buffers under the data edge, near x = 58 um, on both rails
 
 With the regular straps alone, a second hot spot read 3.6 mV on VDD and 3.8 mV on VSS at a
 clock buffer on the row end beside way 1, at (75.0, 81.8) um, and 1.6 and 0.5 mV with the
@@ -496,6 +500,88 @@ SRAM power is counted at 3.0 mW for each 256x64 and 5.0 mW for each 256x128 read
 cycle, scaled by the enable rate. The SRAM Liberty charges about 2.86 mW for every cycle in
 which the macro's clock runs, so the wrapper's clock gate makes that part follow the enable
 rate, and sign-off adds only the remainder for each macro type.
+
+ECO provision
+-------------
+
+From release 1.4 both levels carry groups of spare cells, so that a fix of the size of a
+control bug can be made in metal and vias alone. A likely fix at either level is a few
+registers and gates: a missed enable term, a flag held one cycle longer, or a counter that
+must stop. Each group holds what one such fix takes, in small LVT cells.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cells
+     - For
+   * - two INVx1, two BUFx2
+     - polarity, fanout and a delay on a short path
+   * - two NAND2x1, two NOR2x1, an AND2x2 and an OR2x2
+     - enable and qualifier terms
+   * - an AOI21x1, an OAI21x1 and an AOI22x1
+     - a gated term or a two-input select
+   * - an XOR2x1
+     - a compare or a toggle
+   * - two SDFHx1, on the ``clk`` tree and the scan chains
+     - a new register, which stays scanned and on a balanced leaf
+   * - a TIEHIx1 and a TIELOx1 of the group's own
+     - hold every gate input (the tie-high those of NAND2, AND2 and OAI21, the tie-low the
+       rest and the flops' data), and a constant for the fix
+
+A group covers 2.13 um2, on about six rows 1.7 um wide in a partition and on three rows at
+the top. Its gates, buffers and ties are placed legally by the flow after global placement,
+fixed (FIRM) and kept from repair (dont_touch), with their outputs open. Its flops take ``scan_en`` as their enable, are placed beside them before the
+chains are stitched, and join the chains by location. The flops get no dont_touch, since the
+tree builder and the repair of the ``clk`` and ``scan_en`` nets stop at a dont_touch flop.
+Repair swaps their threshold and size like any other register's, so each repair stage gives
+them back their own cell. A register that an ECO changes keeps its own cell, which is
+rewired rather than replaced by a spare, so that the constraints and checks that name it
+stay true.
+
+In a partition, a lattice of 6 by 4 points at 20.4 um by 29.6 um covers the core. A point
+on an SRAM moves to the nearest rows that take a group, and a point that lands within
+12 um of another is dropped, which leaves 19 groups (342 cells, about 1% of the
+partition's cells). The flow holds every point of the rows within 30 um (Manhattan
+distance) of a group's centre, and the farthest lies 27.9 um away. Groups keep 6 um off
+the data edge, where repair adds the hold buffers of the data inputs, and 2 um off the
+spine edge. Most groups stand in the SRAMs' pin channels, where the rows are 7 to 11 um
+wide, so a group's rows are 1.7 um wide. At 3.3 um the global route left one to three gcell
+edges over capacity, at the foot of the channel between the way SRAMs and beside the
+256x128's corner at the spine edge, which holds the partition's tightest routing in every
+layout.
+
+At the top, 12 groups stand at 44.9 um pitch along the spine, 4 um below its centre line,
+so that the trunk, tap and chain buffers on that line keep their places, and off the M7
+straps. Every point of the spine's rows lies within 50 um of a group, the farthest 36.7 um
+away. Cells outside the spine (the channels between partitions and the north and south
+bands) are not covered, since they hold port and repair buffers only.
+
+The top also has a TAP group beside the TAP, the BIST control and the configuration
+decoder, at the mouth of the channel between partitions 0 and 1. It holds the same gates
+and ties, two DFFHQNx1 and two DFFASRHQNx1 in RVT (the cells that the TAP's registers map
+to), with their clock and data tied low and their set and reset held inactive, and an
+extra INVx1 and a BUFx8. All of its cells are fixed and dont_touch, and none is scanned.
+The first ECO planned for it moves the TAP's instruction register (``ir_q``, 4 registers)
+and the TCK side of the BIST control (``request_q``, ``result_valid_q``,
+``result_aborted_q`` and ``result_fail_q``, 11 registers) to the falling edge of TCK. Each
+of these 15 registers is a DFFASRHQNx1, since it has the TAP reset, and the kit has no
+falling-edge flop with a reset. So the ECO moves their clock pins from the TCK tree to the
+group's BUFx8, which the extra inverter drives from TCK, and changes no cell. The BUFx8
+drives those 15 clock pins (6.5 fF, with about 6 fF of wire) at under 40 ps of slew at the
+slow corner. No single buffer drives all 75 TCK clock pins of the TAP and the BIST control
+within sign-off's 60 ps clock-slew limit, since the wire across them alone takes the slew to
+about 135 ps even behind a BUFx24. A change that moves every TCK register would drive the
+root of the TCK tree from the inverter instead.
+
+Spares are standard cells, so the floorplan check counts them in the utilization: it reads
+the globally placed partition with its spares, before repair. With them the partition
+stands at 54.4%, within one point of 54%. The outline, pins and bump map of release 1.3 are
+kept. The chains stay eight in a partition (751 and 752 flops) and four at the top (727
+and 728 flops).
+
+A metal-only ECO keeps every cell, tap and fill cell of its base with the same master in
+the same place, changes only the signal layers (M2 to M6 in a partition, M2 to M7 at the
+top) and their vias, and never touches the supply straps, M8 or M9.
 
 Port budgets
 ------------

@@ -450,3 +450,33 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 14,524 and 145,334 (die)
      - release_1_3.rst
+   * - revision 1.4: spare groups at both levels, with the fixes and wins-back, six layouts (the last adopted)
+     - rbp_port, rbp_top
+     - final (flow report), flat timing, quick IR, partial and whole sign-off of the partition
+     - +51.7 to +58.2 (partition, flow), +43.5 to +66.1 (flat)
+     - 0
+     - +16.4 to +17.1 (partition), +16.4 to +17.1 (flat)
+     - 0 and 0 edges (adopted); 1 to 3 edges with 3.3 um groups
+     -
+     - 4,970 (partition cells, sign-off)
+     - spares.rst
+   * - ECO trial: a metal-only round on the spares of release 1.4's final layouts
+     - rbp_port, rbp_top
+     - metal-only round, sign-off's frozen check
+     - +54.1 and +61.0 (slow corner, flow constraints, unchanged by the round)
+     -
+     - +41.5 and +47.3 (slow corner)
+     - 
+     - 0 and 0 router violations
+     -
+     - eco_trial.rst
+   * - release 1.4 from a clean checkout, release bars, with the spare groups
+     - rbp_port, rbp_top
+     - whole sign-off of both levels, project checks, views
+     - +71.0 and +66.4 (flat +66.1)
+     - 0
+     - +16.4 and +19.4 (flat +17.1)
+     - 0 and 0 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - release_1_4.rst
