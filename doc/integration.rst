@@ -105,7 +105,9 @@ configuration agent must wait for ``ready``, as on any stream.
 
 ``jtag_trst_n`` resets the TAP directly, without TCK. It must be low at power-up, for at
 least 40 ns, so that the TAP and its BIST request start from a known state. TCK runs at up
-to 25 MHz and is asynchronous to ``clk``.
+to 25 MHz and is asynchronous to ``clk``. Release ``jtag_trst_n`` with TMS at 1. Its
+release is not synchronized to TCK, and with TMS at 1 the TAP stays in Test-Logic-Reset
+whichever edge its state bits leave reset on.
 
 At power-up, assert both resets. They may be released in either order. Either may later
 be asserted alone, with the effects that the Interface specification gives under Resets.
@@ -123,9 +125,11 @@ before a core reset.
 
 The frame buffers are sized to the block's latencies: at most 14 cycles from a frame's
 first beat to its ingress descriptor, and at most 8 cycles from the first beat into the
-egress to its first beat out. The egress window can cover fewer input bytes than it
-received (``eg_out_meta`` bits 15 to 8); the frame buffer resumes the frame from that
-byte.
+egress to its first beat out. Both hold when the second beat follows the first in the next
+cycle and the output's ready (``ig_outP_ready`` or ``eg_outP_ready``) stays 1 from the
+first beat to the descriptor or first output beat. A pause between the two beats adds to
+the latency. The egress window can cover fewer input bytes than it received
+(``eg_out_meta`` bits 15 to 8); the frame buffer resumes the frame from that byte.
 
 Configuration
 -------------

@@ -373,11 +373,12 @@ the frame read as 0.
 
 Descriptors leave in the order in which their frames arrived. The latency from the
 transfer of a frame's first beat to the transfer of its descriptor is at most 14 cycles
-while ``ig_out_ready`` is 1. The input accepts a new frame every two cycles while
-``ig_out_ready`` is 1 and no configuration access is waiting for a way SRAM. The
-partition holds ``ig_in_ready`` at 0 rather than drop a descriptor, and the pipeline
-inside never stalls: back-pressure on ``ig_out_ready`` reaches the input through the
-descriptor queue.
+when the second beat follows the first in the next cycle and ``ig_out_ready`` stays 1
+from the first beat to the descriptor. A pause between the two beats adds to it. The
+input accepts a new frame every two cycles while ``ig_out_ready`` is 1 and no
+configuration access is waiting for a way SRAM. The partition holds ``ig_in_ready`` at 0
+rather than drop a descriptor, and the pipeline inside never stalls: back-pressure on
+``ig_out_ready`` reaches the input through the descriptor queue.
 
 Egress
 ------
@@ -443,8 +444,10 @@ with the drop bit set, all data bytes 0, a valid count of 0 and a covered count 
 and it is counted under reason 7.
 
 The latency from the transfer of a frame's first beat in to the transfer of its first
-beat out is at most 8 cycles while ``eg_out_ready`` is 1, and a new frame is accepted
-every two cycles. The egress pipeline stalls while ``eg_out_ready`` is 0.
+beat out is at most 8 cycles when the second beat follows the first in the next cycle and
+``eg_out_ready`` stays 1 from the first beat in to the first beat out. A pause between the
+two beats adds to it. A new frame is accepted every two cycles. The egress pipeline
+stalls while ``eg_out_ready`` is 0.
 
 Adjacency table
 ~~~~~~~~~~~~~~~
@@ -553,7 +556,7 @@ Other targets give status 2. Within a partition, bits 15 to 12 select a region a
    * - 0x9
      - fabric port number
      - 0
-     - bits 5 to 0, read and write, 0 after reset
+     - bits 5 to 0, read and write, 0 after reset; bits 63 to 6 read 0
 
 Offset bits that the table above does not name are ignored, except in region 0x9, where
 any offset other than 0 gives status 2. Regions 0xA to 0xF give status 2. The partition
@@ -569,7 +572,8 @@ has one staging register for the VLAN map and one for the adjacency table.
    * - 0x0
      - drop counters
      - bits 5 to 3: port; bits 2 to 0: reason 1 to 7
-     - read a 32-bit count; a write sets the count to data bits 31 to 0
+     - read a 32-bit count, bits 63 to 32 read 0; a write sets the count to data bits
+       31 to 0
 
 Reason 0 in the offset, any other offset bit, and regions 0x1 to 0xF give status 2.
 Bits 27 to 16 are ignored.
@@ -598,10 +602,11 @@ is as follows.
    * - a write to a way SRAM against nickname lookups
      - The write takes one slot between two frames, at most one slot for each 16 cycles
        in each partition. Frames accepted before the slot see the old entry and frames
-       accepted after it see the new one. No accepted frame is delayed: the slot is made
-       by holding ``ig_in_ready`` at 0 for two cycles before a first beat. Which frame
-       the slot falls behind is free, within the time between the request and its
-       response.
+       accepted after it see the new one. A frame counts as accepted at its second
+       beat, so a write can land between the beats of a frame and that frame then sees
+       the new entry. No accepted frame is delayed: the slot is made by holding
+       ``ig_in_ready`` at 0 for two cycles before a first beat. Which frame the slot
+       falls behind is free, within the time between the request and its response.
    * - a read of a way SRAM
      - as a write, with no change to the table
    * - a write to the VLAN map, RPF or pruning tables against lookups
@@ -610,7 +615,7 @@ is as follows.
        seen the new word every later frame sees it.
    * - any table write against frames that arrive after it
      - A frame whose first beat is accepted after the response to the write has been
-       sent sees the new contents.
+       sent sees the new contents, until a core reset or a BIST run clears the table.
    * - a staging write (VLAN map or adjacency) against frames
      - Loading the staging register changes no table. The high-half write changes the
        whole entry in one cycle, so every frame sees the whole old or the whole new
@@ -651,8 +656,8 @@ IDCODE.
      - Data register
    * - IDCODE
      - 0b0001
-     - 32 bits, 0x52420001 (version 0, part 0x5242, manufacturer code 0x000, to be set
-       at chip integration)
+     - 32 bits, 0x52420001 (version 0x5, part number 0x2420, manufacturer code 0x000, to
+       be set at chip integration)
    * - MBIST_START
      - 0b1000
      - 1 bit; Update-DR with the bit at 1 starts a run when the TAP side is idle
@@ -699,18 +704,21 @@ partition holds ``ig_in_ready`` and ``tbus_req_ready`` at 0.
 
 BIST and the clear write only the SRAMs. The fabric port number, the adjacency table
 and the staging registers keep their contents. A partition stops accepting new frames and
-table bus requests as soon as ``bist_run`` rises. A frame whose first beat it already holds
-may still complete, and the partition waits until no frame is half accepted, then 16
-cycles more, before its first SRAM access. Frames accepted before the run therefore
-complete with the tables as they were. A neighbor that never sends the second beat of a
-started frame delays the run until it does.
+table bus requests from the first edge that samples ``bist_run`` at 1. A first beat or
+request at that edge is still taken, and none after it. A frame whose first beat it
+already holds may still complete, and the partition waits until no frame is half
+accepted, then 16 cycles more, before its first SRAM access. Every frame whose first beat
+was taken at or before that edge therefore completes with the tables as they were. A
+neighbor that never sends the second beat of a started frame delays the run until it
+does.
 
 An aborted result has the fail bits at 0, so MBIST_STATUS reads 0x000A. A request that
 a TAP reset lowers before the core side has seen it starts no run.
 
 Each partition sees the run as the level ``bist_run``: it runs the pass while
 ``bist_run`` is 1, then raises ``bist_done`` with ``bist_fail``, and keeps both until
-``bist_run`` falls. A fall of ``bist_run`` before ``bist_done`` stops the pass.
+``bist_run`` falls. Its clear starts at that fall. A fall of ``bist_run`` before
+``bist_done`` stops the pass.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~
@@ -718,7 +726,9 @@ Scan and test mode
 With ``test_mode`` at 1, every SRAM wrapper returns the word last written into it through
 a register in the wrapper, in place of the SRAM's output, so that the logic behind the
 SRAMs can be controlled and observed by scan. ``test_mode`` also holds the TAP's request
-into the core at 0. Both inputs are 0 in functional operation.
+into the core at 0. A run started with ``test_mode`` at 1 waits, and MBIST_STATUS reads
+busy until ``test_mode`` falls and the run has ended. Both inputs are 0 in functional
+operation.
 
 The clock of an idle SRAM is gated. In functional operation a macro is clocked only in
 cycles in which its wrapper asserts the chip enable, and while ``scan_en`` is 1 (scan
@@ -741,7 +751,7 @@ Resets
    * - ``jtag_trst_n``
      - 40 ns
      - the TAP and the TAP side of the BIST handshake, including the latched result.
-       It must be low at power-up.
+       It must be low at power-up. Release ``jtag_trst_n`` with TMS at 1.
 
 ``rst_n`` is synchronized at the top by two registers and registered once more in each
 partition. Count the rising edges of ``clk`` from the first edge at which ``rst_n`` is
