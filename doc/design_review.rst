@@ -38,8 +38,8 @@ Plan review
      - Way SRAM writes had no rate limit, so a stream of writes stopped the ingress for
        1,024 cycles.
      - medium
-     - At most one way access per 16 cycles in each partition, only between frames,
-       queued in the table bus node.
+     - At most one way access per 16 cycles in each partition, in a slot that holds off
+       new first beats, queued in the table bus node.
      - ``rewrite``
    * - O4
      - A 128-byte frame that gains an outer tag does not fit a two-beat window.
@@ -65,7 +65,9 @@ Plan review
      - Configuration slots could split an accepted frame and push its latency to 15
        cycles.
      - high
-     - A slot is taken only before a first beat is accepted.
+     - A slot holds off only new first beats, so a frame whose second beat follows its
+       first is never split. A write can still land between the beats of a frame whose
+       sender pauses.
      - ``rewrite`` (latency figure under a full nickname rewrite)
    * - L3
      - A header that runs past the frame's byte count was looked up from bytes outside

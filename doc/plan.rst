@@ -70,9 +70,9 @@ A frame crosses each direction as two 64-byte beats, so one frame every two cycl
 SRAMs is limited to one slot for each 16 cycles (one frame slot in eight, 12.5%), which
 fits inside that spare capacity.
 
-The ingress gives its descriptor 8 cycles after a frame's first beat, against the limit
-of 14, and the egress gives its first beat out 4 cycles after the first beat in, against
-the limit of 8. The neighbors' frame buffers are sized to the limits, so the spare cycles
+With the second beat in the cycle after the first and the output ready, the ingress gives
+its descriptor 8 cycles after a frame's first beat, against the limit of 14, and the
+egress gives its first beat out 4 cycles after the first beat in, against the limit of 8. The neighbors' frame buffers are sized to the limits, so the spare cycles
 are kept for register slices that placement may need beside the SRAMs. Every SRAM address
 is registered in the cycle before its read, so each lookup takes two cycles from the
 address's computation to the data.
