@@ -183,7 +183,7 @@ Found during design
        just before, whose lookups are still under way.
      - medium
      - The BIST engine closes the ports and waits 16 cycles before its first SRAM access.
-     - ``bist`` (traffic up to the start of a run)
+     - ``bist`` (traffic up to the start of a run), ``bist_stop``
    * - D2
      - With every SRAM address registered, each lookup takes one cycle more than the
        plan's table.
@@ -196,8 +196,9 @@ Found during design
        reset about 90 cycles after done).
      - high
      - The core side's result register has no reset and changes only while done is low,
-       and after a reset done stays low for 128 cycles before an aborted answer.
-     - ``bist_fault``
+       and after a reset done stays low for 4096 cycles, more than two periods of the
+       slowest TCK, before an aborted answer (row D9).
+     - ``bist_fault``, ``make check-bist-crossing``
    * - D4
      - A way SRAM slot held the ingress for three or four cycles, one or two more than
        the specification's two.
@@ -220,6 +221,38 @@ Found during design
      - The second beat of a started frame is always accepted, and the BIST engine starts
        its wait only once no frame is half accepted.
      - ``bist`` (BIST requested under traffic without a drain)
+   * - D7
+     - A fall of ``bist_run`` during the wait before the first SRAM access started the
+       clear at once, under frames accepted before the run. A TAP reset 2 to 10 ns after
+       the Update-DR of MBIST_START gave a frame pruning mask 0, or forwarded one whose
+       RPF entry fails.
+     - high
+     - A stop during the wait finishes the wait, so the clear starts only once no frame is
+       half accepted and 16 cycles more have passed.
+     - ``bist_stop``
+   * - D8
+     - A rise of ``bist_run`` during a clear opened ``ig_in_ready`` and ``tbus_req_ready``
+       for one cycle at the clear's end, before the run took the SRAMs.
+     - medium
+     - At the end of a clear the engine goes straight to the wait while ``bist_run`` is 1,
+       with the ports held closed.
+     - ``bist_reopen``
+   * - D9
+     - Below about 16 MHz of TCK, a core reset just after ``done`` rose let the core side
+       replace the result with the aborted answer while the TAP side was loading it, so
+       a failing run could read as a pass.
+     - high
+     - TCK runs at 1 MHz or more (Interface specification, Test access port), and after a
+       reset the core side waits 4096 cycles, against two TCK periods of 2 us at 1 MHz.
+     - ``make check-bist-crossing`` (core resets swept at 25, 10 and 1 MHz)
+   * - D10
+     - Case analysis on the outputs of the BIST engine's ownership and select registers
+       and of the BIST control's run register removed every path that they launch, so no
+       mode timed them at the core clock.
+     - medium
+     - No register is held by case analysis, and ``func`` and ``bist`` time those paths at
+       941 ps.
+     - sign-off timing of both levels and flat timing
 
 Review of the revision at RTL freeze
 ------------------------------------

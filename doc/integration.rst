@@ -104,8 +104,12 @@ opens its ingress and configuration ports only then, so the frame buffers and th
 configuration agent must wait for ``ready``, as on any stream.
 
 ``jtag_trst_n`` resets the TAP directly, without TCK. It must be low at power-up, for at
-least 40 ns, so that the TAP and its BIST request start from a known state. TCK runs at up
-to 25 MHz and is asynchronous to ``clk``. Release ``jtag_trst_n`` with TMS at 1. Its
+least 40 ns, so that the TAP and its BIST request start from a known state. TCK runs at
+1 MHz to 25 MHz and is asynchronous to ``clk``. It may stop only while MBIST_STATUS does
+not read busy, and the core needs no TCK otherwise. The BIST result
+crossing relies on the lower bound, since after a core reset the core side waits 4096
+cycles (3.85 us) before it answers a waiting request, against the two TCK periods in which
+the TAP side can still load the old result. Release ``jtag_trst_n`` with TMS at 1. Its
 release is not synchronized to TCK, and with TMS at 1 the TAP stays in Test-Logic-Reset
 whichever edge its state bits leave reset on.
 

@@ -111,7 +111,8 @@ Block ports
    * - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
      - in
      - 1
-     - IEEE 1149.1 test access port, TCK at most 25 MHz
+     - IEEE 1149.1 test access port, TCK at 1 MHz to 25 MHz, running while MBIST_STATUS
+       reads busy
    * - ``jtag_tdo``
      - out
      - 1
@@ -692,11 +693,12 @@ acknowledge. The core side answers a rising request by running the pass and then
 reports busy until ``done`` has fallen. The latched result stays until the next
 MBIST_START or TAP reset, so no later core reset changes what the TAP reads.
 
-After a core reset the core side keeps ``done`` low for 128 cycles (three TCK periods),
-so that the TAP side sees it fall, and then, if it finds the request high, raises
-``done`` with the aborted bit and no run. The core side's result register has no reset
-and changes only while ``done`` is low, so a core reset never changes a result that the
-TAP side is sampling. If the request falls during a run (a TAP reset),
+After a core reset the core side keeps ``done`` low for 4096 cycles (3.85 us) and then,
+if it finds the request high, raises ``done`` with the aborted bit and no run. The TAP
+side can still load the result up to two TCK periods after ``done`` falls, which is 2 us
+at the slowest TCK of 1 MHz. The core side's result register has no reset and changes
+only while ``done`` is low, so a core reset never changes a result that the TAP side is
+loading. If the request falls during a run (a TAP reset),
 the core side stops the run without a result. After every run, completed or stopped, and
 after every core reset, each partition writes 0 to every word of its eight SRAMs
 (256 cycles) before it opens its ports again. While a run or the clear is under way the
@@ -718,7 +720,10 @@ a TAP reset lowers before the core side has seen it starts no run.
 Each partition sees the run as the level ``bist_run``: it runs the pass while
 ``bist_run`` is 1, then raises ``bist_done`` with ``bist_fail``, and keeps both until
 ``bist_run`` falls. Its clear starts at that fall. A fall of ``bist_run`` before
-``bist_done`` stops the pass.
+``bist_done`` stops the pass. A fall during the wait before the first SRAM access stops
+the run after the wait, so the clear too starts only once no frame is half accepted and
+16 cycles more have passed. A rise of ``bist_run`` during a clear starts the run when the
+clear ends, and the ports stay closed in between.
 
 Scan and test mode
 ~~~~~~~~~~~~~~~~~~

@@ -31,7 +31,7 @@ module rbp_bist_ctrl (
   reg [7:0] fail_q;
   reg [7:0] part_done_q;
   reg [7:0] part_fail_q;
-  reg [6:0] settle_q;
+  reg [11:0] settle_q;
 
   wire request_core;
   wire done_tck;
@@ -95,21 +95,22 @@ module rbp_bist_ctrl (
   end
 
   // Answer the request, aborting one found high when the core reset ends
-  // The result registers have no reset and change only while done is low, so a core
-  // reset never alters a result that the TCK side may be sampling. After a reset, done
-  // stays low for 128 cycles (three TCK periods) before a request found high is answered.
+  // The result registers have no reset and change only while done is low. After a reset,
+  // done stays low for 4096 cycles (3.85 us) before a request found high is answered, which
+  // is more than the two periods of the slowest TCK (1 MHz) in which the TCK side can still
+  // load the result after the fall, so a core reset never alters a result being loaded.
   always @(posedge clk) begin
     if (reset) begin
       core_state_q <= CORE_START;
       run_q <= 1'b0;
       done_q <= 1'b0;
-      settle_q <= 7'd0;
+      settle_q <= 12'd0;
     end
     else begin
       case (core_state_q)
         CORE_START: begin
-          settle_q <= settle_q + 7'd1;
-          if (settle_q == 7'd127) begin
+          settle_q <= settle_q + 12'd1;
+          if (settle_q == 12'd4095) begin
             if (request_core) begin
               core_state_q <= CORE_DONE;
               done_q <= 1'b1;
@@ -147,7 +148,7 @@ module rbp_bist_ctrl (
 
   // Load the result while done is low
   always @(posedge clk) begin
-    if ((core_state_q == CORE_START) & ~reset & (settle_q == 7'd127)) begin
+    if ((core_state_q == CORE_START) & ~reset & (settle_q == 12'd4095)) begin
       aborted_q <= 1'b1;
       fail_q <= 8'd0;
     end

@@ -64,10 +64,14 @@ module rbp_mbist (
     next_phase = phase_q;
     next_addr = addr_q;
     case (mode_q)
+      // Keep the ports closed when a run is asked for during the clear
       MODE_CLEAR: begin
         next_addr = addr_q + 8'd1;
-        if (addr_q == 8'd255)
-          next_mode = MODE_IDLE;
+        if (addr_q == 8'd255) begin
+          next_mode = bist_run ? MODE_DRAIN : MODE_IDLE;
+          next_element = 3'd0;
+          next_phase = 1'b0;
+        end
       end
       MODE_IDLE: begin
         next_element = 3'd0;
@@ -77,14 +81,11 @@ module rbp_mbist (
           next_mode = MODE_DRAIN;
       end
       // Let a frame already started arrive whole and finish its lookups before the first access
+      // A stop during the wait still waits, since the clear after it writes every SRAM too.
       MODE_DRAIN: begin
         next_addr = frame_open ? 8'd0 : addr_q + 8'd1;
-        if (~bist_run) begin
-          next_mode = MODE_CLEAR;
-          next_addr = 8'd0;
-        end
-        else if (addr_q == 8'd15) begin
-          next_mode = MODE_RUN;
+        if (addr_q == 8'd15) begin
+          next_mode = bist_run ? MODE_RUN : MODE_CLEAR;
           next_addr = 8'd0;
         end
       end
@@ -183,7 +184,7 @@ module rbp_mbist (
   always @(posedge clk) begin
     if (reset)
       fail_q <= 1'b0;
-    else if ((mode_q == MODE_IDLE) & bist_run)
+    else if (mode_q == MODE_DRAIN)
       fail_q <= 1'b0;
     else if (|mismatch_q)
       fail_q <= 1'b1;
