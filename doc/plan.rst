@@ -53,10 +53,11 @@ Clocks and modes
      - 40 ns, asynchronous to ``clk``
      - every mode, top only
 
-In ``func``, ``test_mode``, ``scan_en`` and the BIST select are held at 0. In ``shift``,
-``test_mode`` and ``scan_en`` are 1. In ``bist``, the BIST select is 1 and the other two
-are 0. The BIST select is the core-side run register of the BIST control, which the TAP
-starts through a synchronizer.
+In ``func`` and ``bist``, ``test_mode`` and ``scan_en`` are held at 0, and in ``shift``
+both are 1. The BIST control's run register, which the TAP starts through a synchronizer,
+and the BIST engine's ownership and select registers in each partition change at the core
+clock when a run or a clear starts or ends, so they are not held, and ``func`` and
+``bist`` time the same paths at 941 ps.
 
 Setup is checked with 28 ps of uncertainty and hold with 8 ps, with 5% derates on cells
 and nets and 10% on the SRAMs, whose Liberty views are typical only.

@@ -25,7 +25,7 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK=clk FLAT_RESULT=$(3).txt FLAT_REPORT=
   FLAT_LIBS="$(subst _SS_,_$(2)_,$(CELL_LIBS)) $(SRAM_LIBS)" FLAT_THREADS=$(FLAT_THREADS) \
   FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/final.spef \
   FLAT_BLOCK=$(FLAT_BLOCK) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_DIR)/final.v FLAT_BLOCK_SPEF=$(FLAT_BLOCK_DIR)/final.spef \
-  FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP)_$(1).sdc FLAT_BLOCK_SELECT="u_mbist.owned_q u_mbist.select_q" \
+  FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP)_$(1).sdc \
   FLAT_SRAM_CELLS='fakeram*' FLAT_GATE_CELLS='ICG*' \
   FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) $(4) \
   $(FLAT_TOOL) -exit scripts/flat_timing.tcl > $(3).log 2>&1; status=$$?; \
@@ -90,7 +90,7 @@ flat-timing:
 # skew is over the limit. Its second partition file lacks two nets, and the real block is given a
 # top parasitics file that does not exist.
 FLAT_CASE      := tests/cases/flat_tiny
-FLAT_TINY      := FLAT_TOP=flat_tiny_top FLAT_BLOCK=flat_tiny_block FLAT_SDC=$(FLAT_CASE).sdc FLAT_BLOCK_SELECT= \
+FLAT_TINY      := FLAT_TOP=flat_tiny_top FLAT_BLOCK=flat_tiny_block FLAT_SDC=$(FLAT_CASE).sdc \
                   FLAT_TOP_NETLIST=$(FLAT_CASE)_top.v FLAT_TOP_SPEF=$(FLAT_CASE)_top.spef \
                   FLAT_BLOCK_NETLIST=$(FLAT_CASE)_block.v FLAT_BLOCK_SPEF=$(FLAT_CASE)_block.spef
 

@@ -119,28 +119,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# Hold the partitions' BIST select registers
-# The top's run register does not pass its constant through the partitions' own registers, so
-# they are held here as the partition's mode constraints hold them.
-if {$mode in {func bist}} {
-  set select_value [expr {$mode eq "bist"}]
-  foreach name $block_names {
-    foreach register $::env(FLAT_BLOCK_SELECT) {
-      set pins [get_pins -quiet -of_objects [get_cells -quiet $name/${register}*] -filter "direction == output"]
-      if {![llength $pins]} {
-        fail "no select register $name/$register"
-      }
-      foreach pin $pins {
-        if {[get_property $pin name] eq "QN"} {
-          set_case_analysis [expr {1 - $select_value}] $pin
-        } else {
-          set_case_analysis $select_value $pin
-        }
-      }
-    }
-  }
-}
-
 # Derate the SRAMs inside the partitions
 # Their views are typical only, so their arcs take 10% each way as in the partition's constraints.
 set sram_cells [get_lib_cells -quiet $::env(FLAT_SRAM_CELLS)]

@@ -333,7 +333,7 @@ reason = "the core reset pin is asynchronous and reaches only the two-register s
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
-reason = "the TAP reset clears the TCK flops directly, as IEEE 1149.1 allows, and is released with TCK stopped and TMS high"
+reason = "the TAP reset clears the TCK flops directly, as IEEE 1149.1 allows, and is released with TMS at 1, so every TAP register leaves reset at its reset value whichever TCK edge it meets"
 
 # BIST handshake between TCK and the core clock
 [[crossing]]
@@ -350,4 +350,4 @@ reason = "the done level returns to TCK through two registers and acknowledges t
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.aborted_q*", "u_bist.fail_q*"]
-reason = "the result is held while done is high, and TCK loads it only after the synchronized done rises"
+reason = "the result changes only while done is low, and after a core reset not before 4096 core cycles, more than the two periods of the slowest TCK (1 MHz) in which TCK can still load it"

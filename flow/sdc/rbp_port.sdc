@@ -19,7 +19,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Test controls
 # Scan enable and test mode are static within each mode. The synthesis and layout flow leaves
-# scan_en free, so that shift paths get hold repair at the core period.
+# scan_en free, so that shift paths get hold repair at the core period. The BIST engine's ownership
+# and select registers are not held, because they change at the core clock at the start and end of
+# every run and clear, so func and bist time the same paths.
 switch $mode {
     func {
         set_case_analysis 0 [get_ports scan_en]
@@ -35,27 +37,6 @@ switch $mode {
     }
     flow {
         set_case_analysis 0 [get_ports test_mode]
-    }
-}
-
-# BIST select
-# The engine's ownership register closes the ports and the configuration grants, and its select
-# register steers every SRAM wrapper to the BIST port. Holding both splits the functional SRAM
-# paths (func) from the clear and March paths (bist), which both run at the core clock.
-if {$mode in {func bist}} {
-    set owned_value [expr {$mode eq "bist"}]
-    foreach register {owned_q select_q} {
-        set select_pins [get_pins -of_objects [get_cells u_mbist.${register}*] -filter "direction == output"]
-        if {![llength $select_pins]} {
-            error "no BIST select register u_mbist.$register in the netlist"
-        }
-        foreach pin $select_pins {
-            if {[get_property $pin name] eq "QN"} {
-                set_case_analysis [expr {1 - $owned_value}] $pin
-            } else {
-                set_case_analysis $owned_value $pin
-            }
-        }
     }
 }
 

@@ -24,7 +24,9 @@ set_clock_uncertainty -hold 8 [get_clocks jtag_tck]
 
 # Test controls
 # Scan enable and test mode are static within each mode. The synthesis and layout flow leaves
-# scan_en free, so that shift paths get hold repair at the core period.
+# scan_en free, so that shift paths get hold repair at the core period. The BIST control's run
+# register is not held, because it drives bist_run to every partition at the core clock, so func
+# and bist time the same paths.
 switch $mode {
     func {
         set_case_analysis 0 [get_ports scan_en]
@@ -40,23 +42,6 @@ switch $mode {
     }
     flow {
         set_case_analysis 0 [get_ports test_mode]
-    }
-}
-
-# BIST select
-# The run register of the BIST control is 0 in functional operation and 1 while the SRAMs are tested.
-if {$mode in {func bist}} {
-    set run_value [expr {$mode eq "bist"}]
-    set select_pins [get_pins -of_objects [get_cells u_bist.run_q*] -filter "direction == output"]
-    if {![llength $select_pins]} {
-        error "no BIST select register u_bist.run_q in the netlist"
-    }
-    foreach pin $select_pins {
-        if {[get_property $pin name] eq "QN"} {
-            set_case_analysis [expr {1 - $run_value}] $pin
-        } else {
-            set_case_analysis $run_value $pin
-        }
     }
 }
 
@@ -141,7 +126,8 @@ if {$mode eq "flow"} {
 set_max_delay 941 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# jtag_trst_n is asynchronous and clears the TAP while TCK is stopped, so it is bounded by the JTAG budget and has no hold check.
+# jtag_trst_n is asynchronous and is released with TMS at 1, so every TAP register's next value equals its reset value
+# whichever TCK edge it leaves reset at. It is bounded by the JTAG budget and has no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports jtag_trst_n]
 set_false_path -hold -from [get_ports jtag_trst_n]
 
@@ -154,6 +140,8 @@ set_false_path -hold -from [get_cells u_bist.request_q*] -to [get_cells u_bist.u
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_bist.done_q*] -to [get_cells u_bist.u_done_sync.stage1_q*]
 set_false_path -hold -from [get_cells u_bist.done_q*] -to [get_cells u_bist.u_done_sync.stage1_q*]
 
-# The result is held from before done rises until the request falls, and TCK takes it two edges after the synchronized done, so it is bounded by one core period and has no hold check.
+# The result changes only while done is low, and after a core reset not before 4096 core cycles, more than the two periods of
+# the slowest TCK (1 MHz) in which TCK can still load it. TCK therefore never loads it while it changes, so it is bounded by
+# one core period and has no hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_cells {u_bist.aborted_q* u_bist.fail_q*}] -to [get_cells {u_bist.result_aborted_q* u_bist.result_fail_q*}]
 set_false_path -hold -from [get_cells {u_bist.aborted_q* u_bist.fail_q*}] -to [get_cells {u_bist.result_aborted_q* u_bist.result_fail_q*}]
