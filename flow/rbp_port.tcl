@@ -148,6 +148,11 @@ set eco_setup_margin 70
 # The incremental routes after repair left one edge over in the first arrangement that routed
 # clean at first; a route afresh of the repaired placement leaves none.
 set reroute_after_repair 1
+# Where the route afresh still leaves edges over, the cells within 2 um of each are padded by two
+# sites on each side and placed again, for up to three rounds.
+set overflow_relief_rounds 3
+set overflow_relief_reach 2.0
+set overflow_relief_pad 2
 # Detailed routing starts only from a global route with no overflow.
 set stop_on_overflow 1
 # Over the SRAMs M6 is the only horizontal layer and carries no pins, so it keeps more of its tracks.

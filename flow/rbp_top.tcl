@@ -128,6 +128,10 @@ set routed_hold_margin 17
 # global route
 # A route afresh of the repaired block left more edges over than the incremental routes.
 set reroute_after_repair 0
+# Edges left over after the repair rounds get the partition's spreading rounds.
+set overflow_relief_rounds 3
+set overflow_relief_reach 2.0
+set overflow_relief_pad 2
 # Detailed routing starts only from a global route with no overflow.
 set stop_on_overflow 1
 set layer_adjustments {{M2-M7 0.25}}

@@ -80,6 +80,58 @@ if {$reroute_after_repair && $overflow_edges > 0} {
   set overflow_edges [counted_route "the route afresh" -congestion_report_file $congestion -verbose]
 }
 
+# Where edges are still over, spread the cells around them and route again
+# Each round pads the movable cells within reach of an edge over by a few sites on both sides,
+# places them again and reroutes incrementally, so that their pins and wires share the edge's
+# neighbours.
+proc spread_around_overflow {reach pad} {
+  set block [ord::get_db_block]
+  set category [$block findMarkerCategory "Global route"]
+  if {$category eq "NULL"} {
+    return 0
+  }
+  set reach [ord::microns_to_dbu $reach]
+  set boxes {}
+  foreach marker [$category getAllMarkers] {
+    set box [$marker getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend names [$inst getName]
+        break
+      }
+    }
+  }
+  if {![llength $names]} {
+    return 0
+  }
+  set cells [get_cells $names]
+  global_route -start_incremental
+  set_placement_padding -instances $cells -left $pad -right $pad
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  return [llength $names]
+}
+
+for {set round 1} {$round <= $overflow_relief_rounds && $overflow_edges > 0} {incr round} {
+  set spread [spread_around_overflow $overflow_relief_reach $overflow_relief_pad]
+  puts "route: $spread cells spread around the edges over"
+  if {$spread == 0} {
+    break
+  }
+  set overflow_edges [counted_route "spreading round $round" -end_incremental -congestion_report_file $congestion]
+  check_placement -verbose
+}
+
 # Detailed routing starts only from a global route with no overflow
 if {$overflow_edges > 0 && $stop_on_overflow} {
   error "$overflow_edges gcell edges over the adjusted capacity before detailed routing"
