@@ -149,7 +149,8 @@ set eco_setup_margin 70
 # clean at first; a route afresh of the repaired placement leaves none.
 set reroute_after_repair 1
 # Where the route afresh still leaves edges over, the cells within 2 um of each are padded by two
-# sites on each side and placed again, for up to three rounds.
+# sites on each side and placed again, for up to three rounds, each with twice and three times
+# the reach and pad of the first.
 set overflow_relief_rounds 3
 set overflow_relief_reach 2.0
 set overflow_relief_pad 2

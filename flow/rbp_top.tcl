@@ -121,9 +121,10 @@ set hold_margin 14
 # partition's largest clock buffers moved under the strap pairs: at 50 ps the block's own
 # counter paths ended at +61.8 ps, where flat timing read +63.8 ps before the move.
 set eco_setup_margin 66
-# A last repair on the routed block aims hold at 17 ps under every mode's constraints, where the
-# scan hops between the counters' registers ended at +16.7 ps against +16.8 ps before the move.
-set routed_hold_margin 17
+# A last repair on the routed block aims hold at 20 ps under every mode's constraints. At 17 ps the
+# scan hops between the counters' registers ended at +18.9 ps, under the +19.4 ps of the block
+# before the BIST select paths were timed.
+set routed_hold_margin 20
 
 # global route
 # A route afresh of the repaired block left more edges over than the incremental routes.

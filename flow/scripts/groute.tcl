@@ -83,7 +83,8 @@ if {$reroute_after_repair && $overflow_edges > 0} {
 # Where edges are still over, spread the cells around them and route again
 # Each round pads the movable cells within reach of an edge over by a few sites on both sides,
 # places them again and reroutes incrementally, so that their pins and wires share the edge's
-# neighbours.
+# neighbours. An edge that stays over gets a wider reach and pad in the next round, since the
+# same pad on the same cells moves nothing.
 proc spread_around_overflow {reach pad} {
   set block [ord::get_db_block]
   set category [$block findMarkerCategory "Global route"]
@@ -123,7 +124,7 @@ proc spread_around_overflow {reach pad} {
 }
 
 for {set round 1} {$round <= $overflow_relief_rounds && $overflow_edges > 0} {incr round} {
-  set spread [spread_around_overflow $overflow_relief_reach $overflow_relief_pad]
+  set spread [spread_around_overflow [expr {$overflow_relief_reach * $round}] [expr {$overflow_relief_pad * $round}]]
   puts "route: $spread cells spread around the edges over"
   if {$spread == 0} {
     break
