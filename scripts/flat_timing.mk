@@ -26,7 +26,8 @@ FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCK=clk FLAT_RESULT=$(3).txt FLAT_REPORT=
   FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(FLAT_TOP_DIR)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_DIR)/final.spef \
   FLAT_BLOCK=$(FLAT_BLOCK) FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_DIR)/final.v FLAT_BLOCK_SPEF=$(FLAT_BLOCK_DIR)/final.spef \
   FLAT_SDC=$(FLAT_SDC_DIR)/$(FLAT_TOP)_$(1).sdc \
-  FLAT_SRAM_CELLS='fakeram*' FLAT_GATE_CELLS='ICG*' \
+  FLAT_SRAM_CELLS='fakeram*' FLAT_GATE_CELLS='ICG*' FLAT_SELECT_TOP='u_bist.run_q*' \
+  FLAT_SELECT_BLOCK='u_mbist.owned_q* u_mbist.select_q*' \
   FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) $(4) \
   $(FLAT_TOOL) -exit scripts/flat_timing.tcl > $(3).log 2>&1; status=$$?; \
 grep -h "^flat timing:" $(3).log; \
@@ -90,7 +91,7 @@ flat-timing:
 # skew is over the limit. Its second partition file lacks two nets, and the real block is given a
 # top parasitics file that does not exist.
 FLAT_CASE      := tests/cases/flat_tiny
-FLAT_TINY      := FLAT_TOP=flat_tiny_top FLAT_BLOCK=flat_tiny_block FLAT_SDC=$(FLAT_CASE).sdc \
+FLAT_TINY      := FLAT_TOP=flat_tiny_top FLAT_BLOCK=flat_tiny_block FLAT_SDC=$(FLAT_CASE).sdc FLAT_SELECT_TOP= FLAT_SELECT_BLOCK= \
                   FLAT_TOP_NETLIST=$(FLAT_CASE)_top.v FLAT_TOP_SPEF=$(FLAT_CASE)_top.spef \
                   FLAT_BLOCK_NETLIST=$(FLAT_CASE)_block.v FLAT_BLOCK_SPEF=$(FLAT_CASE)_block.spef
 
@@ -109,3 +110,4 @@ flat-timing-bad:
 	@$(call flat_expect_fail,$(FLAT_BUILD)/cases/tiny_skew,skew [0-9.]* ps over,func,$(FLAT_TINY))
 	@$(call flat_expect_fail,$(FLAT_BUILD)/cases/missing_spef,missing input,func,FLAT_TOP_SPEF=$(FLAT_BUILD)/cases/absent.spef)
 	@$(call flat_expect_fail,$(FLAT_BUILD)/cases/partial_spef,parasitics do not annotate,func,$(FLAT_TINY) FLAT_BLOCK_SPEF=$(FLAT_CASE)_block_partial.spef FLAT_SKEW_LIMIT=1000)
+	@$(call flat_expect_fail,$(FLAT_BUILD)/cases/no_select,BIST select registers. expected,func,$(FLAT_TINY) FLAT_SELECT_BLOCK='u_mbist.select_q*' FLAT_SKEW_LIMIT=1000)

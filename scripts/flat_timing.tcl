@@ -137,6 +137,36 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 >> $report_file
 progress [format "worst setup slack %.1f ps, hold %.1f ps" $setup $hold]
 
+# Report the paths that the BIST select registers launch
+# No mode holds them, so their worst paths are listed at the core clock with their slack.
+if {$::env(FLAT_SELECT_TOP) ne "" || $::env(FLAT_SELECT_BLOCK) ne ""} {
+  set select_cells {}
+  foreach pattern $::env(FLAT_SELECT_TOP) {
+    lappend select_cells {*}[get_cells -quiet $pattern]
+  }
+  foreach name $block_names {
+    foreach pattern $::env(FLAT_SELECT_BLOCK) {
+      lappend select_cells {*}[get_cells -quiet $name/$pattern]
+    }
+  }
+  set expected [expr {[llength $::env(FLAT_SELECT_TOP)] + [llength $::env(FLAT_SELECT_BLOCK)] * [llength $block_names]}]
+  if {[llength $select_cells] != $expected} {
+    fail "found [llength $select_cells] BIST select registers, expected $expected"
+  }
+  set channel [open $report_file a]
+  puts $channel "\nPaths from the BIST select registers"
+  close $channel
+  foreach kind {max min} {
+    set paths [find_timing_paths -from $select_cells -path_delay $kind -group_path_count 1]
+    if {![llength $paths]} {
+      fail "no $kind path from the BIST select registers"
+    }
+    set slack($kind) [get_property [lindex $paths 0] slack]
+    report_checks -from $select_cells -path_delay $kind -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 1 >> $report_file
+  }
+  progress [format "paths from the %d BIST select registers: setup slack %.1f ps, hold %.1f ps" [llength $select_cells] $slack(max) $slack(min)]
+}
+
 # Measure the tree without the derates
 # The insertion and skew targets are nominal figures, so the latencies are taken without OCV.
 unset_timing_derate
