@@ -33,6 +33,7 @@ include flow/eco_trial.mk
 include scripts/views.mk
 include scripts/virus.mk
 include scripts/bench_4state.mk
+include scripts/bist_crossing.mk
 include scripts/flat_timing.mk
 
 # Content stamps
@@ -89,6 +90,7 @@ check-bench-top:
 checks-ci: port-place
 	@$(MAKE) --no-print-directory check-xreset check-cases
 	@$(MAKE) --no-print-directory virus-activity-cases check-bench-4state check-bench-4state-cases
+	@$(MAKE) --no-print-directory check-bist-crossing check-bist-crossing-bad
 	@$(MAKE) --no-print-directory check-vt VT_DESIGNS=build/rbp_port/5_dplace.def
 	@$(MAKE) --no-print-directory check-scan SCAN_DEF=build/rbp_port/5_dplace.def
 
@@ -121,11 +123,12 @@ signoff-checks: port-gds top-gds | signoff-top
 	@$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
 	@$(MAKE) --no-print-directory check-spares check-spares-bad check-spares-bad-top SPARE_BAD_DB=build/rbp_port/final.odb
 	@$(MAKE) --no-print-directory check-xreset check-bench-4state check-bench-4state-cases
+	@$(MAKE) --no-print-directory check-bist-crossing check-bist-crossing-bad
 	@$(MAKE) --no-print-directory check-vt VT_DESIGNS="build/rbp_port/final.def build/rbp_top/final.def"
 	@$(MAKE) --no-print-directory check-scan-final check-scan-cases check-bist-tap check-bump-sources
 	@$(MAKE) --no-print-directory check-bist-tap-cases check-bump-sources-cases ir-report-cases
 	@$(MAKE) --no-print-directory ir-report
-	@$(MAKE) --no-print-directory flat-timing
+	@$(MAKE) --no-print-directory flat-timing flat-timing-bad
 
 # Hand-off views
 VIEWS := build/views

@@ -44,9 +44,9 @@
       "+test=rewrite +sram_idle_clock_check",
       "+test=reset +sram_idle_clock_check",
       "+test=reset +no_tck +sram_idle_clock_check",
-      "+test=bist +sram_idle_clock_check",
+      "+test=bist,bist_reopen +sram_idle_clock_check",
       "+test=bist_fault +sram_fault=u_port3.u_way1 +sram_idle_clock_check",
-      "+test=tap_reset +sram_idle_clock_check"
+      "+test=tap_reset,bist_stop +sram_idle_clock_check"
     ]
   },
   "spec": "doc/interface.rst",

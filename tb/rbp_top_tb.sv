@@ -8,6 +8,8 @@ module rbp_top_tb;
   // run control
   real period_ns;
   string test_name;
+  string test_list;
+  string tests [$];
   int unsigned seed;
   longint cycle;
   longint watchdog_cycles;
@@ -353,6 +355,12 @@ module rbp_top_tb;
   longint ig_low_since [8];
   longint ig_closed_for [8];
 
+  // Ingress around a run asked for during a clear: 0 until closed, 1 closed, 2 open for good
+  bit reopen_watch;
+  int reopen_state [8];
+  longint reopen_open_at [8];
+  int reopen_first_beats [8];
+
   // Table set-up that the frame generators draw from
   logic [5:0] fabric_port [8];
 
@@ -567,7 +575,7 @@ module rbp_top_tb;
       ig_ready_seen_after_release = 0;
     end
     if (watchdog_cycles > 0 && cycle > watchdog_cycles)
-      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_list, cycle));
     check_reset_ports();
 
     // judge no port before the first reset has taken it
@@ -604,6 +612,24 @@ module rbp_top_tb;
           clear_logged[p] = 1;
           clear_held_first[p] = ig_holding[p] && ig_hold_t[p] < ig_low_since[p];
         end
+      end
+
+    // once a port has opened after the clear, it must stay open until the watch ends
+    if (reopen_watch)
+      for (int p = 0; p < 8; p++) begin
+        if (reopen_state[p] == 2 && ig_in_ready[p] !== 1'b1) begin
+          fail($sformatf("port %0d ig_in_ready fell again %0d cycles after it rose at cycle %0d, with %0d first beats taken, before the run asked for during the clear and the clear after it were over", p, cycle - reopen_open_at[p], reopen_open_at[p], reopen_first_beats[p]));
+          reopen_state[p] = 1;
+        end
+        if (reopen_state[p] == 0 && ig_in_ready[p] !== 1'b1)
+          reopen_state[p] = 1;
+        else if (reopen_state[p] == 1 && rst_n && ig_in_ready[p] === 1'b1) begin
+          reopen_state[p] = 2;
+          reopen_open_at[p] = cycle;
+          reopen_first_beats[p] = 0;
+        end
+        if (reopen_state[p] == 2 && ig_in_fire[p] && !ig_in_last[p])
+          reopen_first_beats[p]++;
       end
 
     // judge counter reads whose frames are resolved
@@ -1286,6 +1312,53 @@ module rbp_top_tb;
       if (polls > 40)
         fail($sformatf("memory BIST still busy after %0d polls, status %h", polls, status));
     end while (status[0] || !status[1]);
+  endtask
+
+  // Wait out the core side's 4096 cycles after a core reset, in which a request gets the aborted answer
+  localparam int BIST_SETTLE_CYCLES = 4096;
+
+  task automatic wait_bist_settle();
+    while (cycle < release_edge + BIST_SETTLE_CYCLES + 16)
+      @(posedge clk);
+  endtask
+
+  // Shift the bit of MBIST_START and stop in Pause-DR, so that its update can be timed
+  task automatic tap_dr_to_pause(bit value);
+    bit tdo;
+    tck_cycle(1, 0, tdo);
+    tck_cycle(0, 0, tdo);
+    tck_cycle(0, 0, tdo);
+    tck_cycle(1, value, tdo);
+    tck_cycle(0, 0, tdo);
+  endtask
+
+  // Leave Pause-DR through Exit2-DR and Update-DR, whose update edge comes 100 ns after the call
+  task automatic tap_pause_to_update();
+    bit tdo;
+    tck_cycle(1, 0, tdo);
+    tck_cycle(1, 0, tdo);
+    tck_cycle(0, 0, tdo);
+  endtask
+
+  // Keep TCK running in Run-Test/Idle while other threads wait on the core
+  bit tck_free;
+  bit tck_free_active;
+
+  task automatic tck_free_start();
+    tck_free = 1;
+    tck_free_active = 1;
+    fork
+      begin
+        while (tck_free)
+          tap_idle(1);
+        tck_free_active = 0;
+      end
+    join_none
+  endtask
+
+  task automatic tck_free_stop();
+    tck_free = 0;
+    wait (!tck_free_active);
   endtask
 
   // Wait until every partition has taken its SRAMs for BIST, then clear them in the model
@@ -2155,6 +2228,7 @@ module rbp_top_tb;
     int offsets [6] = '{0, 30, 60, 90, 120, 150};
     expected = expected_fault_status();
     tap_idle(2);
+    wait_bist_settle();
     mbist_start();
     start = cycle;
     expect_bist_owns();
@@ -2169,6 +2243,7 @@ module rbp_top_tb;
 
     // core resets close to the end of the run
     foreach (offsets[k]) begin
+      wait_bist_settle();
       mbist_start();
       start = cycle;
       expect_bist_owns();
@@ -2308,14 +2383,221 @@ module rbp_top_tb;
     drain(5000);
   endtask
 
+  // Multi-destination frames at the full rate, whose lookups pass in the tables as written
+  task automatic feed_passing_frames();
+    data_item_t item;
+    bit has_tag;
+    int options;
+    while (background_on && !finished) begin
+      for (int p = 0; p < 8; p++)
+        while (ig_send[p].size() < 3) begin
+          has_tag = rbp_reference::chance(50);
+          options = 4 * rbp_reference::random_range(0, MAX_OPTION_BYTES / 4);
+          item.window = rbp_reference::make_frame(has_tag, options, 1, 6'(rbp_reference::random_range(1, 63)), rbp_reference::pick_known(p), rbp_reference::pick_known(p), 12'(rbp_reference::random_range(0, 16 * rbp_reference::vlan_words - 1)), 0, 16'h22f3);
+          item.bytes = rbp_reference::random_range(36 + (has_tag ? 4 : 0) + options, 128);
+          item.window = rbp_reference::scramble_tail(item.window, item.bytes, rbp_reference::chance(30));
+          item.meta = 0;
+          item.kind = ITEM_FRAME;
+          item.gap = 0;
+          item.split = 0;
+          ig_send[p].push_back(item);
+        end
+      @(posedge clk);
+    end
+  endtask
+
+  // Ordinary frames, so that every ingress always has one waiting
+  task automatic feed_waiting_frames();
+    while (background_on && !finished) begin
+      for (int p = 0; p < 8; p++)
+        if (ig_send[p].size() < 3)
+          ig_send[p].push_back(rbp_reference::random_ingress(p, 10));
+      @(posedge clk);
+    end
+  endtask
+
+  // A run stopped by a TAP reset shortly after the Update-DR of MBIST_START, under full-rate traffic
+  task automatic test_bist_stop();
+    real delays [12] = '{2.0, 2.5, 3.0, 3.5, 4.0, 4.5, 5.0, 6.0, 7.0, 8.0, 9.0, 10.0};
+    logic [15:0] status;
+    int waited;
+    longint shortest;
+    set_fabric_ports();
+    rbp_reference::vlan_words = 2;
+    all_ready(100);
+    tap_idle(2);
+    foreach (delays[i]) begin
+      // write every table again, since the stop before cleared them
+      configure_all(8, 100, 0);
+      wait_bist_settle();
+      for (int p = 0; p < 8; p++)
+        ig_closed_for[p] = 0;
+      clear_logged = 0;
+      clear_held_first = 0;
+      clear_watch = 1;
+      background_on = 1;
+      fork
+        feed_passing_frames();
+      join_none
+      repeat (rbp_reference::random_range(40, 80)) @(posedge clk);
+
+      // assert the TAP reset D ns after the update edge, and release it with TMS at 1
+      fork
+        begin
+          mbist_start();
+          jtag_tms = 1;
+        end
+        begin
+          @(update_dr_event);
+          @(posedge jtag_tck);
+          #(delays[i]);
+          jtag_trst_n = 0;
+          #40.0;
+          jtag_trst_n = 1;
+        end
+      join
+      tap_idle(1);
+
+      // the short request still starts a run, so every ingress closes
+      waited = 0;
+      while (clear_logged != 8'hff) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 400)
+          fail($sformatf("ingress of ports %b never closed for the run stopped %0.1f ns after Update-DR", ~clear_logged, delays[i]));
+      end
+      wait_ingress_open(1000);
+      repeat (100) @(posedge clk);
+      background_on = 0;
+      drain(5000);
+      clear_watch = 0;
+
+      // the stop waits as a run does, then clears every SRAM
+      shortest = ig_closed_for[0];
+      for (int p = 0; p < 8; p++) begin
+        if (ig_closed_for[p] < 16 + 256)
+          fail($sformatf("port %0d ingress closed for %0d cycles by a run stopped %0.1f ns after Update-DR, less than the 16-cycle wait and the 256-cycle clear", p, ig_closed_for[p], delays[i]));
+        if (ig_closed_for[p] < shortest)
+          shortest = ig_closed_for[p];
+      end
+      mbist_status(status);
+      if (status !== 16'h0000)
+        fail($sformatf("MBIST_STATUS %h after a TAP reset %0.1f ns after Update-DR, expected 0000", status, delays[i]));
+      note($sformatf("TAP reset %0.1f ns after Update-DR: run stopped, ingress closed for %0d cycles or more, frames before and after it matched", delays[i], shortest));
+    end
+  endtask
+
+  // Watch every ingress from its next closure until it has opened and the watch ends
+  task automatic reopen_arm();
+    for (int p = 0; p < 8; p++)
+      reopen_state[p] = 0;
+    reopen_watch = 1;
+  endtask
+
+  task automatic reopen_finish();
+    wait_ingress_open(4000);
+    repeat (100) @(posedge clk);
+    background_on = 0;
+    drain(5000);
+    reopen_watch = 0;
+    for (int p = 0; p < 8; p++)
+      if (reopen_state[p] != 2)
+        fail($sformatf("port %0d ingress never closed and opened again while watched", p));
+  endtask
+
+  // A table write and its read-back, on a table that takes no frame slot
+  task automatic reopen_request();
+    int p;
+    int offset;
+    p = rbp_reference::random_range(0, 7);
+    offset = rbp_reference::random_range(0, 255);
+    table_write(p, 2, offset, {rbp_reference::random32(), rbp_reference::random32()});
+    cfg_table_read(p, 2, offset);
+  endtask
+
+  // Runs asked for during a clear, after a core reset and after a stopped run
+  task automatic test_bist_reopen();
+    int offsets [5] = '{135, 160, 185, 210, 240};
+    int gaps [5] = '{5, 60, 130, 200, 250};
+    logic [15:0] status;
+    logic [15:0] expected;
+    realtime update_at;
+    int waited;
+    set_fabric_ports();
+    rbp_reference::vlan_words = 1;
+    expected = expected_fault_status();
+    all_ready(100);
+    tap_idle(2);
+
+    // Update-DR of MBIST_START R cycles after a core reset ends, with traffic and a request waiting
+    foreach (offsets[i]) begin
+      tap_instruction(4'b1000);
+      tap_dr_to_pause(1);
+      background_on = 1;
+      fork
+        feed_waiting_frames();
+      join_none
+      repeat (20) @(posedge clk);
+      reopen_arm();
+      core_reset(4);
+      update_at = $realtime + period_ns / 2.0 + offsets[i] * period_ns;
+      reopen_request();
+      #(update_at - 100.0 - $realtime);
+      tap_pause_to_update();
+
+      // the request falls within the core side's wait after the reset, so it is answered as aborted
+      mbist_wait(status);
+      if (status !== 16'h000a)
+        fail($sformatf("MBIST_STATUS %h for a request %0d cycles after a core reset, expected 000a (aborted)", status, offsets[i]));
+      reopen_finish();
+      note($sformatf("Update-DR %0d cycles after a core reset: ingress opened once after the clear, status 000a", offsets[i]));
+    end
+
+    // a run stopped by test_mode and asked for again W cycles later, inside the clear after the stop
+    configure_all(8, 80, 2);
+    foreach (gaps[i]) begin
+      wait_bist_settle();
+      background_on = 1;
+      fork
+        feed_waiting_frames();
+      join_none
+      clear_logged = 0;
+      clear_held_first = 0;
+      clear_watch = 1;
+      reopen_arm();
+      mbist_start();
+      tck_free_start();
+      waited = 0;
+      while (clear_logged != 8'hff) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("ingress of ports %b never closed for the BIST run", ~clear_logged));
+      end
+      repeat (rbp_reference::random_range(100, 1000)) @(posedge clk);
+      reopen_request();
+      @(negedge clk);
+      test_mode = 1;
+      repeat (gaps[i]) @(negedge clk);
+      test_mode = 0;
+      tck_free_stop();
+      mbist_wait(status);
+      if (status !== expected)
+        fail($sformatf("MBIST_STATUS %h for the run asked for again %0d cycles after its stop, expected %h", status, gaps[i], expected));
+      reopen_finish();
+      clear_watch = 0;
+      note($sformatf("run asked for again %0d cycles after its stop: ingress closed until the run and its clear were over, status %h", gaps[i], status));
+    end
+  endtask
+
   // Run selection
   initial begin
     finished = 0;
     cycle = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.941;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rbp_reference::rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
@@ -2335,39 +2617,57 @@ module rbp_top_tb;
     cfg_ready_percent = 100;
     check_slot_rate = 0;
     rbp_reference::reset_all();
-    $display("test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s, seed %0d, clock period %0.3f ns", test_list, seed, period_ns);
 
-    case (test_name)
-      "workload": watchdog_cycles = 12000;
-      "ingress", "egress", "traffic", "config", "counters": watchdog_cycles = 25000;
-      "rewrite": watchdog_cycles = 30000;
-      "reset": watchdog_cycles = 30000;
-      "bist": watchdog_cycles = 60000;
-      "tap_reset": watchdog_cycles = 90000;
-      "bist_fault": watchdog_cycles = 80000;
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // take the tests of a run in order, separated by commas
+    test_name = "";
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        tests.push_back(test_name);
+        test_name = "";
+      end else
+        test_name = {test_name, test_list.substr(i, i)};
+    test_name = tests[0];
+    watchdog_cycles = 0;
+    foreach (tests[k])
+      case (tests[k])
+        "workload": watchdog_cycles += 12000;
+        "ingress", "egress", "traffic", "config", "counters": watchdog_cycles += 25000;
+        "rewrite": watchdog_cycles += 30000;
+        "reset": watchdog_cycles += 30000;
+        "bist": watchdog_cycles += 60000;
+        "tap_reset": watchdog_cycles += 90000;
+        "bist_fault": watchdog_cycles += 80000;
+        "bist_stop": watchdog_cycles += 100000;
+        "bist_reopen": watchdog_cycles += 100000;
+        default: fail($sformatf("unknown test %s", tests[k]));
+      endcase
 
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "ingress": test_ingress();
-      "egress": test_egress();
-      "traffic": test_traffic();
-      "config": test_config();
-      "counters": test_counters();
-      "rewrite": test_rewrite();
-      "reset": test_reset(!$test$plusargs("no_tck"));
-      "bist", "bist_fault": begin
-        if (test_name == "bist")
-          test_bist();
-        else
-          test_bist_fault();
-      end
-      "tap_reset": test_tap_reset();
-      default: ;
-    endcase
-    drain(20000);
+    foreach (tests[k]) begin
+      test_name = tests[k];
+      case (test_name)
+        "workload": test_workload();
+        "ingress": test_ingress();
+        "egress": test_egress();
+        "traffic": test_traffic();
+        "config": test_config();
+        "counters": test_counters();
+        "rewrite": test_rewrite();
+        "reset": test_reset(!$test$plusargs("no_tck"));
+        "bist", "bist_fault": begin
+          if (test_name == "bist")
+            test_bist();
+          else
+            test_bist_fault();
+        end
+        "tap_reset": test_tap_reset();
+        "bist_stop": test_bist_stop();
+        "bist_reopen": test_bist_reopen();
+        default: ;
+      endcase
+      drain(20000);
+    end
     $display("FIGURE cycles %0d", cycle);
     note("done");
     if (!finished) begin
