@@ -480,3 +480,13 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 14,524 and 145,334 (die)
      - release_1_4.rst
+   * - revision 1.5: BIST repairs and the BIST select paths timed, four layouts (the last adopted)
+     - rbp_port, rbp_top
+     - final, partial sign-off (slack) of both levels, flat timing
+     - +67.1 to +70.6 (partition), +68.2 to +73.2 (top), +70.7 to +71.5 (flat)
+     - 0
+     - +16.5 to +17.8 (partition), +18.9 to +21.9 (top), +16.9 to +17.3 (flat)
+     - 1 edge (partition, N1) and 1 edge (top, N2) before the spreading rounds; 0 and 0 adopted
+     -
+     - 4,973.5 and 3,667.9 (cells, N4)
+     - bist_repairs.rst
