@@ -10,13 +10,13 @@ rbp_port,cell_area_um2,4973.5
 rbp_port,core_area_um2,14458
 rbp_port,die_area_um2,14524
 rbp_port,excepted_endpoints,0
-rbp_port,exceptions,7
+rbp_port,exceptions,6
 rbp_port,hold_slack_ns,0.016984
 rbp_port,period_ns,0.941
 rbp_port,power_mw,32.2382
 rbp_port,setup_slack_ns,0.07056
-rbp_port,synth_cells,25970
-rbp_port,timed_endpoints,40062
+rbp_port,synth_cells,25577
+rbp_port,timed_endpoints,40182
 rbp_port,wire_length_um,291611
 rbp_top,bench_cycles,5955
 rbp_top,bench_egress_latency_cycles,4
@@ -29,7 +29,7 @@ rbp_top,cell_area_um2,3667.93
 rbp_top,core_area_um2,144693
 rbp_top,die_area_um2,145334
 rbp_top,excepted_endpoints,190
-rbp_top,exceptions,18
+rbp_top,exceptions,17
 rbp_top,hold_slack_ns,0.021672
 rbp_top,max_delays_ns,10.941
 rbp_top,period_ns,0.941
