@@ -45,7 +45,7 @@
       "+test=reset +sram_idle_clock_check",
       "+test=reset +no_tck +sram_idle_clock_check",
       "+test=bist,bist_reopen +sram_idle_clock_check",
-      "+test=bist_fault +sram_fault=u_port3.u_way1 +sram_idle_clock_check",
+      "+test=bist_fault,bist_wait +sram_fault=u_port3.u_way1 +sram_idle_clock_check",
       "+test=tap_reset,bist_stop +sram_idle_clock_check"
     ]
   },

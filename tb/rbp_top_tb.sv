@@ -2266,6 +2266,74 @@ module rbp_top_tb;
     end
   endtask
 
+  // Aborted answer after a core reset, captured at the last scan that must not see it
+  task automatic test_bist_wait();
+    logic [15:0] status;
+    logic [63:0] out;
+    longint resume;
+    longint reset_cycle;
+    longint edge_cycle;
+    realtime edge_at;
+    string cases [2] = '{"a run cut by a core reset", "a request raised inside the wait after a core reset"};
+    tap_idle(2);
+    foreach (cases[k]) begin
+      wait_bist_settle();
+
+      // request pending across the core side's wait, with TCK running in Run-Test/Idle
+      if (k == 0) begin
+        mbist_start();
+        tap_instruction(4'b1001);
+        expect_bist_owns();
+        resume = cycle + rbp_reference::random_range(100, 1000);
+        while (cycle < resume)
+          tap_idle(1);
+        reset_cycle = cycle;
+        core_reset(4);
+      end else begin
+        reset_cycle = cycle;
+        core_reset(4);
+        resume = cycle + rbp_reference::random_range(100, 1500);
+        while (cycle < resume)
+          tap_idle(1);
+        mbist_start();
+        tap_instruction(4'b1001);
+      end
+      while (release_edge <= reset_cycle)
+        @(negedge clk);
+
+      // Place a Run-Test/Idle edge on the falling clk edge one cycle before 4096 cycles have
+      // passed since rst_n rose. done is still low at that edge, so the TAP side loads the result
+      // three edges later at the earliest, and the capture at that third edge must see busy alone.
+      // The last idle cycle ends at most 64 ns before the edge, so the stretched period stays under 85 ns.
+      edge_cycle = release_edge + BIST_SETTLE_CYCLES - 2;
+      while ((edge_cycle - cycle) * period_ns > 64.0)
+        tap_idle(1);
+      jtag_tms = 0;
+      while (cycle < edge_cycle)
+        @(negedge clk);
+      if (cycle != edge_cycle)
+        fail($sformatf("TCK edge placed %0d cycles after rst_n rose, expected %0d", cycle + 1 - release_edge, edge_cycle + 1 - release_edge));
+      edge_at = $realtime;
+      jtag_tck = 1;
+      #20.0;
+      jtag_tck = 0;
+
+      // capture three edges later
+      tap_shift_dr(16, 0, out);
+      if (out[15:0] !== 16'h0001)
+        fail($sformatf("MBIST_STATUS %h captured three TCK edges after an edge at %0.3f ns, %0d cycles after rst_n rose, expected 0001 (busy, no result) for %s", out[15:0], edge_at, edge_cycle + 1 - release_edge, cases[k]));
+      else
+        note($sformatf("%s: MBIST_STATUS 0001 captured three TCK edges after an edge %0d cycles after rst_n rose", cases[k], edge_cycle + 1 - release_edge));
+
+      // then the aborted result
+      mbist_wait(status);
+      if (status !== 16'h000a)
+        fail($sformatf("MBIST_STATUS %h after %s, expected 000a (aborted)", status, cases[k]));
+      wait_ingress_open(1000);
+      note($sformatf("%s read 000a", cases[k]));
+    end
+  endtask
+
   // TAP resets during BIST, at each cycle of the request crossing and in mid-run
   task automatic test_tap_reset();
     logic [15:0] status;
@@ -2638,6 +2706,7 @@ module rbp_top_tb;
         "bist": watchdog_cycles += 60000;
         "tap_reset": watchdog_cycles += 90000;
         "bist_fault": watchdog_cycles += 80000;
+        "bist_wait": watchdog_cycles += 30000;
         "bist_stop": watchdog_cycles += 100000;
         "bist_reopen": watchdog_cycles += 100000;
         default: fail($sformatf("unknown test %s", tests[k]));
@@ -2664,6 +2733,7 @@ module rbp_top_tb;
         "tap_reset": test_tap_reset();
         "bist_stop": test_bist_stop();
         "bist_reopen": test_bist_reopen();
+        "bist_wait": test_bist_wait();
         default: ;
       endcase
       drain(20000);
