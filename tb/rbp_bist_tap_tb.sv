@@ -21,10 +21,10 @@ module rbp_bist_tap_tb;
   localparam [3:0] IR_CAPTURE = 4'b0001;
   localparam RESET_CYCLES = 8;
   localparam TRST_NS = 100;
-  localparam SETTLE_TCK = 16;
+  localparam SETTLE_TCK = 128;
   localparam RUN_TCK = 32;
   localparam POLLS = 8;
-  localparam WATCHDOG_NS = 15000;
+  localparam WATCHDOG_NS = 20000;
 
   reg clk;
   reg rst_n;
@@ -174,8 +174,8 @@ module rbp_bist_tap_tb;
     $display("bist: note TAP reset released at %0d ns", $time);
 
     // Step the TAP to Run-Test/Idle and wait out the core's clear
-    // The core answers a request that it finds high as its reset settles with an aborted
-    // result, so the start comes well after that.
+    // The core answers a request that it finds within 4096 cycles of its reset with an aborted
+    // result, so the start comes after 128 TCK periods (5.1 us).
     repeat (5) tck_cycle(1'b1, 1'b0, ignored);
     tap_idle(SETTLE_TCK);
 
