@@ -88,14 +88,14 @@ parasitics gives the following, the same in every mode.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 467.6
-     - 53.7
+     - 475.0
+     - 66.5
    * - TT
-     - 368.4
-     - 44.9
+     - 372.3
+     - 52.5
    * - FF
-     - 315.8
-     - 41.7
+     - 317.2
+     - 45.5
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block. Hold it low for
 at least 4 cycles of a running ``clk``, since the block's registers reset synchronously
@@ -169,12 +169,12 @@ so some chains invert. Each partition's chains are alike.
    * - 8P+1, 8P+3, 8P+4, 8P+6 and 8P+7
      - 752
      - straight
-   * - 64, 65, 66
-     - 727
-     - inverted
-   * - 67
+   * - 64 and 66
      - 728
      - straight
+   * - 65 and 67
+     - 729
+     - inverted
 
 The lengths come from the floorplan check of the release layouts and ``make
 check-scan-final``, which shifts a pattern through all 68 chains of the final netlists. They
@@ -261,7 +261,7 @@ Cells are named ``spare_gNN_CELL_I`` for group NN, and the TAP group's ``spare_t
      - 12 (216 cells) and the TAP group (22 cells)
      - along the spine at 44.9 um, 4 um below its centre line; the TAP group at the mouth
        of the channel between partitions 0 and 1
-     - 36.42 um in the spine, against 50 um
+     - 37.10 um in the spine, against 50 um
 
 The TAP group's flops (two DFFHQNx1 and two DFFASRHQNx1) have their clock and data tied
 low and are not scanned. Its extra INVx1 (``spare_tap_INVx1_2``) and BUFx8

@@ -576,9 +576,9 @@ root of the TCK tree from the inverter instead.
 
 Spares are standard cells, so the floorplan check counts them in the utilization: it reads
 the globally placed partition with its spares, before repair. With them the partition
-stands at 54.4%, within one point of 54%. The outline, pins and bump map of release 1.3 are
-kept. The chains stay eight in a partition (751 and 752 flops) and four at the top (727
-and 728 flops).
+stands at 54.0%, within one point of 54%. The outline, pins and bump map of release 1.3 are
+kept. The chains stay eight in a partition (751 and 752 flops) and four at the top (728
+and 729 flops).
 
 A metal-only ECO keeps every cell, tap and fill cell of its base with the same master in
 the same place, changes only the signal layers (M2 to M6 in a partition, M2 to M7 at the

@@ -490,3 +490,23 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      -
      - 4,973.5 and 3,667.9 (cells, N4)
      - bist_repairs.rst
+   * - release 1.5, first run at fbb159e: stopped at the partition's record check (exception count)
+     - rbp_port
+     - whole sign-off of the partition
+     - +70.6
+     - 0
+     - +17.0
+     - 0 edges
+     - 0
+     - 14,524 (die)
+     - release_1_5.rst
+   * - release 1.5 from a clean checkout, release bars, with the BIST repairs
+     - rbp_port, rbp_top
+     - whole sign-off of both levels, project checks, views
+     - +70.6 and +73.2 (flat +71.5)
+     - 0
+     - +17.0 and +21.7 (flat +17.3)
+     - 0 and 0 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - release_1_5.rst
