@@ -345,7 +345,9 @@ root's buffers are spread along the trunk so that they do not form an IR hot spo
      - 100 ps
 
 The SRAM clocks pass through the wrappers' clock gates and are balanced with the
-registers. ``jtag_tck`` has a small tree of its own at the top.
+registers. After the routed repair each SRAM's clock gate is an ICGx2 and the buffer behind
+it takes the fastest threshold, so that the SRAMs, the partition's latest sinks, come no later
+than its latest registers. ``jtag_tck`` has a small tree of its own at the top.
 
 Power
 -----

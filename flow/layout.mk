@@ -103,12 +103,18 @@ $(PORT_BUILD)/8_route.odb: $(PORT_BUILD)/7_groute.odb flow/scripts/route.tcl flo
 $(PORT_BUILD)/9_eco.odb: $(PORT_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl $(LAYOUT_HOOKS) flow/scripts/pin_edge.tcl $(PORT_FUNC_SDC)
 	$(call layout_stage,rbp_port,$<,eco,$(PORT_FUNC_SDC))
 
-$(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_eco.odb flow/scripts/finish.tcl flow/scripts/routed.tcl
+# Last trims on the routed partition under every mode's constraints: the SRAM clock branches and
+# threshold swaps on the last setup paths
+$(PORT_BUILD)/9_trim.odb: $(PORT_BUILD)/9_eco.odb flow/scripts/trim.tcl flow/scripts/routed.tcl flow/scripts/pin_edge.tcl
+	$(call layout_stage,rbp_port,$<,trim)
+
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_trim.odb flow/scripts/finish.tcl flow/scripts/routed.tcl
 	$(call layout_stage,rbp_port,$<,finish)
 
 # Stage settings are private, so that a stage rebuilt for a later one keeps its own
-$(PORT_BUILD)/6_cts.odb $(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/final.odb: private export FAST_TIMING_LIBS = $(FAST_CELL_LIBS) $(SRAM_LIBS)
-$(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/8_route.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/final.odb: private export CLOCK_TREE_BUILT = 1
+$(PORT_BUILD)/6_cts.odb $(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/9_trim.odb $(PORT_BUILD)/final.odb: private export FAST_TIMING_LIBS = $(FAST_CELL_LIBS) $(SRAM_LIBS)
+$(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/8_route.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/9_trim.odb $(PORT_BUILD)/final.odb: private export CLOCK_TREE_BUILT = 1
+
 
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb flow/scripts/merge_gds.py
 	$(call merge_gds,rbp_port,$(SRAM_LEFS),$(CELL_GDS))

@@ -144,6 +144,20 @@ set last_hold_margin 17
 # +54.9 ps in the functional mode, where 70 ps leaves +65.1 ps.
 set eco_setup_margin 70
 
+# last trims on the routed partition
+# The SRAM clocks are the partition's latest sinks. After the routed repair the gates of the two
+# way tables' SRAMs were ICGx1 behind BUFx8 leaves, and the way 1 SRAM's clock came 6 ps after
+# the next SRAM's and 9 ps after the latest register's, which set the block's clock insertion.
+# Each SRAM's clock gate takes ICGx2 and the buffer behind it the fastest threshold.
+set sram_cells fakeram*
+set sram_clock_gate_pattern ICG*
+set sram_clock_gate_cell ICGx2_ASAP7_75t_SL
+set sram_clock_threshold SL
+# The cells on paths under 70 ps of setup take a faster threshold where the hold slack through
+# them stays over 17 ps, the last routed repair's hold target.
+set trim_setup_target 70
+set trim_hold_target 17
+
 # global route
 # The incremental routes after repair left one edge over in the first arrangement that routed
 # clean at first; a route afresh of the repaired placement leaves none.
