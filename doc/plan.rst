@@ -319,8 +319,11 @@ The ``clk`` pin is at the southwest corner. A trunk runs from the pin to the cen
 spine and branches as an H-tree to one tap for each column. Each tap drives the clock pins
 of the upper and lower partitions, which face each other across the spine at the column's
 centre. The top's own registers sit near the taps and are given the latency that the
-partitions' trees add, so that they are balanced with the partitions' registers. The
-root's buffers are spread along the trunk so that they do not form an IR hot spot.
+partitions' trees add, so that they are balanced with the partitions' registers: each
+column's registers hang behind a chain of delay buffers, whose length and last buffer's size
+are set after the tree below it is built, so that their mean arrival stands 10 ps after the
+partitions' mean register arrival (the partition's views give that mean). The root's buffers
+are spread along the trunk so that they do not form an IR hot spot.
 
 .. list-table::
    :header-rows: 1

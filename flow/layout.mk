@@ -115,7 +115,6 @@ $(PORT_BUILD)/final.odb: $(PORT_BUILD)/9_trim.odb flow/scripts/finish.tcl flow/s
 $(PORT_BUILD)/6_cts.odb $(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/9_trim.odb $(PORT_BUILD)/final.odb: private export FAST_TIMING_LIBS = $(FAST_CELL_LIBS) $(SRAM_LIBS)
 $(PORT_BUILD)/7_groute.odb $(PORT_BUILD)/8_route.odb $(PORT_BUILD)/9_eco.odb $(PORT_BUILD)/9_trim.odb $(PORT_BUILD)/final.odb: private export CLOCK_TREE_BUILT = 1
 
-
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb flow/scripts/merge_gds.py
 	$(call merge_gds,rbp_port,$(SRAM_LEFS),$(CELL_GDS))
 
@@ -124,7 +123,7 @@ $(PORT_BUILD)/final.gds: $(PORT_BUILD)/final.odb flow/scripts/merge_gds.py
 $(PORT_BUILD)/rbp_port.lef: $(PORT_BUILD)/final.odb flow/scripts/abstract.tcl
 	$(call layout_stage,rbp_port,$<,abstract)
 
-$(PORT_BUILD)/rbp_port_ss.lib: $(PORT_BUILD)/rbp_port.lef
+$(PORT_BUILD)/rbp_port_ss.lib $(PORT_BUILD)/rbp_port_clock.txt: $(PORT_BUILD)/rbp_port.lef
 
 $(PORT_BUILD)/rbp_port_tt.lib: $(PORT_BUILD)/final.odb flow/scripts/abstract.tcl
 	$(call layout_stage,rbp_port,$<,abstract)
@@ -155,6 +154,7 @@ $(PORT_BUILD)/reports/5_dplace_func.rpt: $(PORT_BUILD)/5_dplace.odb flow/scripts
 # Top
 $(TOP_BUILD)/%: export MACRO_LEFS = $(SRAM_LEFS) $(PORT_BUILD)/rbp_port.lef
 $(TOP_BUILD)/%: export TIMING_LIBS = $(CELL_LIBS) $(SRAM_LIBS) $(PORT_BUILD)/rbp_port_ss.lib
+$(TOP_BUILD)/%: export PARTITION_CLOCK = $(PORT_BUILD)/rbp_port_clock.txt
 
 $(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth.v $(PORT_BUILD)/rbp_port.lef flow/scripts/floorplan.tcl flow/rbp_top.tcl $(TOP_SDC) $(LAYOUT_SCRIPTS)
 	$(call layout_stage,rbp_top,$<,floorplan)
@@ -180,7 +180,7 @@ $(TOP_BUILD)/5_dplace.odb: $(TOP_BUILD)/4_stitch.odb flow/scripts/detail_place.t
 	$(call layout_stage,rbp_top,$<,detail_place)
 
 # Trunk, H-tree and the trees below the taps, then repair at the slow and fast corners
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_dplace.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_dplace.odb flow/scripts/cts.tcl flow/scripts/clock_trunk.tcl flow/scripts/column_balance.tcl $(PORT_BUILD)/rbp_port_clock.txt
 	$(call layout_stage,rbp_top,$<,cts)
 
 # Global and detailed route, fill and the final netlist
@@ -192,7 +192,8 @@ $(TOP_BUILD)/8_route.odb: $(TOP_BUILD)/7_groute.odb flow/scripts/route.tcl flow/
 
 # Repair on the extracted routed design, against the functional mode's constraints, in which
 # scan_en is held and the paths that sign-off judges at the core clock are timed
-$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl $(LAYOUT_HOOKS) flow/scripts/pin_edge.tcl $(TOP_FUNC_SDC)
+$(TOP_BUILD)/9_eco.odb: $(TOP_BUILD)/8_route.odb flow/scripts/eco.tcl flow/scripts/routed.tcl $(LAYOUT_HOOKS) flow/scripts/pin_edge.tcl $(TOP_FUNC_SDC) \
+  flow/scripts/column_balance.tcl $(PORT_BUILD)/rbp_port_clock.txt
 	$(call layout_stage,rbp_top,$<,eco,$(TOP_FUNC_SDC))
 
 # Repair hold on the routed block under every mode's constraints, since the scan hops between

@@ -106,6 +106,19 @@ set trunk_margin_x 5.0
 # behind their clock pins, less the depth of the top's own trees.
 set register_delay_cell BUFx4f_ASAP7_75t_L
 set register_delay_buffers 5
+# After the tree builder, each column's chain gains or loses delay buffers, in at most this many
+# steps, until the mean arrival of its registers is within half a buffer of the partitions' mean
+# register arrival, and its last buffer then takes the one of these cells that comes nearest.
+# Built on their own, the east column's tree (150 registers) had two levels and its registers came
+# 48 ps before the west and middle columns', and column 1's came 15 ps after them.
+set column_balance_steps 8
+# The columns aim 10 ps (slow corner, late derate) after the partitions' mean register arrival.
+# The mean arrival of the top's registers is also the mean that the port budgets count from, and
+# with the columns at the partitions' mean the ingress inputs into the partitions needed hold
+# buffers at the top (a BUFx2 of 28 ps on ig_in6_bytes[0]), which left the block's setup at
+# +66.1 ps, and flat timing read the top's registers 5 ps before the partitions' mean.
+set column_target_offset 10
+set column_trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # timing repair, in ps
 # Repair aims 50 ps over the setup target and 14 ps over the hold target. With the spine's
@@ -117,10 +130,11 @@ set register_delay_buffers 5
 # +46.5 / +13.9 ps of the grid before it; 50 and 14 ps over end at +59.6 / +16.8 ps.
 set setup_margin 50
 set hold_margin 14
-# The repair on the routed block aims setup at 66 ps, 2 ps over flat timing's figure before the
-# partition's largest clock buffers moved under the strap pairs: at 50 ps the block's own
-# counter paths ended at +61.8 ps, where flat timing read +63.8 ps before the move.
-set eco_setup_margin 66
+# The repair on the routed block aims setup at 72 ps. With the columns balanced, 66 ps left the
+# block's counter paths at +66.3 ps in flat timing and the ingress inputs into the partitions at
+# +65.5 ps by sign-off's extraction; 70 ps left them at +70.5 and +64.9 ps, and 72 ps at +72.2
+# and +69.2 ps.
+set eco_setup_margin 72
 # A last repair on the routed block aims hold at 20 ps under every mode's constraints. At 17 ps the
 # scan hops between the counters' registers ended at +18.9 ps, under the +19.4 ps of the block
 # before the BIST select paths were timed.

@@ -66,6 +66,7 @@ puts "clock: trunk of $index buffers from the pin to the root at x [format %.2f 
 # Split the root into a west and an east branch, with a buffer each step on the way to the branch point
 set half [expr {[llength $columns] / 2}]
 set tap_nets {}
+set column_locations [dict create]
 foreach side {west east} group [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] {
   set pins {}
   foreach column $group {
@@ -98,6 +99,7 @@ foreach side {west east} group [list [lrange $columns 0 [expr {$half - 1}]] [lra
       set buffer [insert_buffer -buffer_cell $register_delay_cell -net $net -location $location \
         -buffer_name clk_head${column}_$step -net_name clk_head${column}_$step]
     }
+    dict set column_locations $column $location
     lappend tap_nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
   }
 }

@@ -12,6 +12,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # trunk, H-tree and register chains are built by hand, and its trees start below the chains.
 if {$level eq "block"} {
   source [file join [file dirname [info script]] clock_trunk.tcl]
+  source [file join [file dirname [info script]] column_balance.tcl]
   set tree_nets [concat [lmap net $tap_nets {get_full_name $net}] $other_clock_nets]
   clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
@@ -28,6 +29,9 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+if {$level eq "block"} {
+  balance_columns $::env(PARTITION_CLOCK) $column_target_offset $column_trim_cells $column_balance_steps
+}
 
 # Report the tree at each corner, with the arrival at each partition's clock pin
 foreach corner {slow fast} {

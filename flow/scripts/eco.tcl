@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] pin_edge.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] column_balance.tcl]
 # Procedures that use the router's own commands
 source $::env(LAYOUT_HOOKS)
 
@@ -104,6 +105,9 @@ foreach round {1 2} {
   # buffers that late paths no longer need and sizes the port buffers itself.
   set round_hold_margin [expr {$round == 2 ? $last_hold_margin : $hold_margin}]
   global_route -start_incremental
+  if {$round == 1 && $level eq "block"} {
+    size_column_chains [find_columns] [column_target $::env(PARTITION_CLOCK) $column_target_offset] $column_trim_cells
+  }
   if {$round == 1 && [info exists port_buffer_sizes]} {
     remove_spare_hold_buffers $eco_setup_margin $round_hold_margin
     size_port_buffers $port_buffer_sizes $eco_setup_margin $round_hold_margin
