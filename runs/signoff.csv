@@ -33,7 +33,7 @@ rbp_top,exceptions,17
 rbp_top,hold_slack_ns,0.021812
 rbp_top,max_delays_ns,10.941
 rbp_top,period_ns,0.941
-rbp_top,power_mw,11.6557
+rbp_top,power_mw,269.604
 rbp_top,setup_slack_ns,0.069223
 rbp_top,synth_cells,13201
 rbp_top,timed_endpoints,54896
