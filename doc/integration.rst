@@ -88,14 +88,14 @@ parasitics gives the following, the same in every mode.
      - Insertion delay (ps)
      - Skew (ps)
    * - SS
-     - 475.0
-     - 66.5
+     - 461.5
+     - 23.7
    * - TT
-     - 372.3
-     - 52.5
+     - 362.5
+     - 20.8
    * - FF
-     - 317.2
-     - 45.5
+     - 310.3
+     - 21.2
 
 ``rst_n`` is asynchronous at the pin and is synchronized inside the block. Hold it low for
 at least 4 cycles of a running ``clk``, since the block's registers reset synchronously

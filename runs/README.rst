@@ -510,3 +510,23 @@ the synthesis figure. Overflow counts gcell edges over the adjusted capacity.
      - 0
      - 14,524 and 145,334 (die)
      - release_1_5.rst
+   * - revision 1.6: partition trims (SRAM clock gates, threshold swaps) and balanced column trees, five layouts of the block (the last adopted)
+     - rbp_port, rbp_top
+     - final, partial sign-off (slack) of both levels, flat timing in func at SS and FF
+     - +71.7 (partition), +64.9 to +69.2 (top), +57.4 to +72.2 (flat)
+     - 0
+     - +17.0 (partition), +21.2 to +21.8 (top), +17.3 (flat)
+     - 0 and 0 edges
+     -
+     - 4,973.5 and 3,682.2 (cells, adopted)
+     - column_balance.rst
+   * - release 1.6 from a clean checkout, release bars, with the partition trims and balanced column trees
+     - rbp_port, rbp_top
+     - whole sign-off of both levels, project checks, views
+     - +71.7 and +69.2 (flat +72.2)
+     - 0
+     - +17.0 and +21.8 (flat +17.3)
+     - 0 and 0 edges
+     - 0
+     - 14,524 and 145,334 (die)
+     - release_1_6.rst

@@ -84,13 +84,12 @@ register and each partition's ownership and select registers) read +135.8 ps set
 and +26.3 ps hold at FF in ``func`` in flat timing, and sign-off's timing tables list
 the paths from ``u_mbist.select_q`` at +147.8 ps.
 
-What stays short
-----------------
+What stayed short
+-----------------
 
-The partition's setup is 0.4 ps under release 1.4's +71.0 ps. Its worst paths run from
+The partition's setup was 0.4 ps under release 1.4's +71.0 ps. Its worst paths ran from
 ``ig_in_bytes`` and ``ig_in_valid`` through hold buffers at the registers' data pins, which
 the input's hold budget (20 ps before the clock) needs, so each ps of hold margin on those
-paths costs about a ps of setup. Moving a chain of hold buffers from a data pin onto the
-branch of the short path ahead of the gate that joins both paths would win it back, and
-was not tried. Flat timing's clock insertion and skew at SS read 475.0 and 66.5 ps against
-467.6 and 53.7 ps in release 1.4, within the 595 and 100 ps limits. Both are open.
+paths cost about a ps of setup. Flat timing's clock insertion and skew at SS read 475.0 and
+66.5 ps against 467.6 and 53.7 ps in release 1.4, within the 595 and 100 ps limits. Both
+were won back for release 1.6 (``column_balance.rst``).
